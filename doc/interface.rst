@@ -1,0 +1,166 @@
+tiadc_corrector interface
+=========================
+
+This is what is seen at the ports and registers of ``tiadc_corrector``, in
+enough detail to verify the block from. The arithmetic of the correction path
+and the estimator is given in the specification (``doc/plan.rst``).
+
+Ports
+-----
+
+============================  ====  =====  ===========  ===============================================
+Port                          Dir   Width  Clock        Function
+============================  ====  =====  ===========  ===============================================
+core_clk                      in    1                   core clock, 1228.8 MHz
+core_rst_n                    in    1      async        core reset, active low
+fwd_clk{k}, k = 0..3          in    1                   forwarded lane clock, 614.4 MHz
+lane{k}_rst_n                 in    1      async        lane reset, active low
+lane{k}_data                  in    12     fwd_clk{k}   sample, two's complement, both edges
+lane{k}_ovr                   in    1      fwd_clk{k}   over-range bit, both edges
+ddc_data                      out   64     core_clk     lane k on bits 16k+15 to 16k
+ddc_valid                     out   1      core_clk     ddc_data holds an aligned frame
+hclk                          in    1                   bus clock, 300 MHz
+hresetn                       in    1      hclk         bus reset, active low, synchronous
+hsel, haddr[15:0], htrans,    in           hclk         AHB-Lite address phase
+hwrite, hsize, hready
+hwdata                        in    32     hclk         AHB-Lite write data
+hreadyout, hresp, hrdata      out          hclk         AHB-Lite response
+irq                           out   1      hclk         interrupt, active high level
+scan_en                       in    1                   scan shift enable
+test_mode                     in    1                   test mode, bypasses reset synchronizers
+scan_in                       in    8      scan clock   scan chain inputs
+scan_out                      out   8      scan clock   scan chain outputs
+============================  ====  =====  ===========  ===============================================
+
+Converter lanes
+~~~~~~~~~~~~~~~
+
+Each lane is double data rate, centre aligned on both edges of its forwarded
+clock. The rising-edge sample is the earlier one in time. Lane ``k`` carries
+full-rate samples ``x[4m+k]``.
+
+The marker is the sample ``{ovr = 1, data = 12'h000}`` on a rising edge. After a
+lane reset the converter sends it on all four lanes at the same sampling instant,
+on the fourth rising edge of the lane's forwarded clock after the release of
+``lane{k}_rst_n`` or later. The markers of the four lanes must arrive within 2
+forwarded-clock periods of each other. A stopped or glitched forwarded clock must
+be followed by a lane reset and a new marker.
+
+Down-converter output
+~~~~~~~~~~~~~~~~~~~~~
+
+``ddc_valid`` is high for every frame that the block sends after alignment. While
+the lanes stay aligned it stays high in every cycle. ``ddc_data`` is 0 in every
+cycle in which ``ddc_valid`` is low.
+
+Bus
+~~~
+
+The slave is AHB-Lite with 32-bit data. Only word transfers (``hsize`` = 2) to
+word-aligned addresses are supported; any other size gets an ERROR response.
+``hreadyout`` is held low while an access waits for the core. Unmapped
+addresses read 0 and ignore writes, with an OKAY response.
+
+Register map
+------------
+
+Offsets are in bytes. Registers below 0x100 are in the hclk domain and answer
+without the core. Registers from 0x100 are in the core and are reached through
+the bus crossing.
+
+Bus-side registers
+~~~~~~~~~~~~~~~~~~
+
+==========  ============  ======  ======================================================  ===========
+Offset      Name          Access  Fields                                                  Reset
+==========  ============  ======  ======================================================  ===========
+0x000       ID            RO      block identifier                                        0x54414443
+0x004       CTRL          RW      [0] est_enable, [1] snap_hold                           0x00000000
+0x008       EST_STEP      RW      [3:0] delay_step_max, [7:4] delay_step_min,             0x00040606
+                                  [11:8] gain_step_max, [15:12] gain_step_min,
+                                  [19:16] offset_step_max, [23:20] offset_step_min,
+                                  [27:24] blocks_per_step - 1
+0x00C       EST_DEADBAND  RW      [4:0] gain_shift, [12:8] delay_shift                    0x0000100C
+0x010       IRQ_ENABLE    RW      [15:0] one enable for each bit of EVENTS                0x00000000
+0x014       BUS_STATUS    RO      [0] core in reset, [1] a timed-out access is pending    0x00000000
+==========  ============  ======  ======================================================  ===========
+
+Core registers
+~~~~~~~~~~~~~~
+
+==========  ============  ======  ======================================================  ===========
+Offset      Name          Access  Fields                                                  Reset
+==========  ============  ======  ======================================================  ===========
+0x100       STATUS        RO      [0] aligned, [4:1] lane k holds its marker,             0
+                                  [5] estimator busy, [6] capture busy,
+                                  [7] snapshot valid
+0x104       EVENTS        W1C     [0] alignment lost, [4:1] FIFO overflow lane k,         0
+                                  [8:5] FIFO underflow lane k, [12:9] over-range seen
+                                  on lane k, [13] block done, [14] snapshot done,
+                                  [15] block discarded
+0x108       SNAP_CTRL     RW      write [0] = 1 starts a capture; read [0] capture        0
+                                  busy, [1] snapshot valid, [2] last capture aborted
+0x10C       BLOCKS        RO      [15:0] blocks done, [20:16] valid slots n               0
+0x140+4k    DELAY_k       RW      [9:0] signed delay code of lane k (lane 0 reads 0)      0
+0x150+4k    GAIN_k        RW      [15:0] gain of lane k, 1.0 = 0x8000                     0x00008000
+0x160+4k    OFFSET_k      RW      [11:0] signed offset of lane k in output LSBs           0
+0x200+8i    TOTAL_i       RO      running total i = 0..11, 64-bit, sign-extended          0
+0x2000      STATS         RO      statistics memory, 256 words of 64 bits                 undefined
+0x4000      SNAPSHOT      RO      snapshot memory, 2,048 words of 64 bits                 undefined
+==========  ============  ======  ======================================================  ===========
+
+Total ``i`` is ``M_i`` for ``i`` = 0 to 3, ``Q_(i-4)`` for 4 to 7 and ``P_(i-8)``
+for 8 to 11. Statistics word ``16 s + i`` holds statistic ``i`` of slot ``s``.
+Snapshot word ``w`` holds frame ``w`` of the last capture.
+
+Reads of 64-bit items
+~~~~~~~~~~~~~~~~~~~~~
+
+A 64-bit item (a total, a statistics word or a snapshot word) is read as two
+words. A read of the low half (offset ``+0``) fetches the whole item from the
+core, returns its bits 31:0 and loads bits 63:32 into the holding register. A
+read of the high half (offset ``+4``) returns the holding register without
+reaching the core. The two halves are therefore always from one item, whatever
+the core does between the reads. The holding register is shared by all items
+and is cleared by ``hresetn``.
+
+Collisions and ordering
+-----------------------
+
+============================================  ==========================================================
+Case                                          Outcome
+============================================  ==========================================================
+bus write to a correction and an              the bus value is stored; the estimator's other steps of
+estimator step in the same cycle              that cycle still apply; the estimator goes on from the
+                                              written value
+bus write to a correction while a block is    the block is discarded
+being processed
+bus write to a step size, dead band or        the corrections are unchanged; the new setting applies
+enable                                        from the next decision
+bus read of a correction                      the live value
+bus read of the snapshot during a capture     the memory word as it is; the order against the capture
+                                              is free. Set ``snap_hold`` and wait for capture busy to
+                                              clear to read a whole snapshot
+bus read of the snapshot against the          the estimator reads first; the bus read waits at most
+estimator                                     four core cycles
+capture request while a capture is busy       ignored
+============================================  ==========================================================
+
+Accesses across resets
+~~~~~~~~~~~~~~~~~~~~~~
+
+============================================  ==========================================================
+Case                                          Outcome
+============================================  ==========================================================
+core access while the core is in reset        ERROR, once the core reset is seen in the hclk domain
+core access that gets no answer               ERROR after 128 hclk cycles; the request and its address
+                                              and data stay held until the core answers or either side
+                                              resets, and the access may still take effect. Further
+                                              core accesses get ERROR meanwhile
+first hclk cycle after hresetn rises          a transfer is accepted and carried out
+first core cycle after core_rst_n is          the core takes a fresh copy of the settings; a bus
+released                                      access waits for the core and is carried out
+hresetn during a core access                  the access is abandoned; the core finishes it if it had
+                                              started it
+lane reset                                    alignment is lost, EVENTS[0] is set, ``ddc_valid`` falls
+============================================  ==========================================================

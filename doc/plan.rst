@@ -1,0 +1,396 @@
+tiadc_corrector specification
+=============================
+
+``tiadc_corrector`` sits beside a 4.9152 GS/s four-way time-interleaved RF-sampling
+converter. It takes the converter's four sub-ADC lanes, aligns them to the
+1228.8 MHz core clock, removes the lanes' timing, gain and offset mismatch, and
+sends four corrected 16-bit samples per core cycle to the digital down-converter.
+A background estimator measures the remaining mismatch from snapshots of the raw
+samples and steps the corrections. The block is built flat in ASAP7 as one level
+with ten SRAM macros and is signed off at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
+
+What is seen at the ports and registers is given in the interface description
+(``doc/interface.rst``). This document gives the structure, the arithmetic, the
+clocking and the physical plan.
+
+Units
+-----
+
+============================  =============  ===============================================
+Unit                          Clock          Contents
+============================  =============  ===============================================
+lane capture (four copies)    fwd_clk0..3    13 rising-edge and 13 falling-edge capture
+                                             flops, marker detection, entry count, 8-entry
+                                             FIFO storage of 31-bit entries, Gray write
+                                             pointer
+lane alignment                core_clk       FIFO read sides, pointer synchronizers,
+                                             marker and count search, lane lock, 2:1
+                                             serializer
+correction path               core_clk       sample window, lane 0 delay, Farrow filters
+                                             on lanes 1 to 3, gain and offset trim, output
+                                             register
+snapshot buffer               core_clk,      write pipeline, eight ``fakeram_256x64``,
+                              gated          read port for the estimator and the bus
+estimator                     core_clk,      time-shared Farrow lane and trim,
+                              gated          accumulators, two ``fakeram7_128x64``,
+                                             running totals, correction steps
+register block                hclk           AHB-Lite slave, static settings, holding
+                                             register, interrupt, crossings to core_clk
+============================  =============  ===============================================
+
+SRAMs, clock gates, synchronizers and reset synchronizers are instantiated only
+through wrappers (``tiadc_sram_snapshot``, ``tiadc_sram_stats``,
+``tiadc_clock_gate``, ``tiadc_sync``, ``tiadc_reset_sync``).
+
+Sample order and data flow
+--------------------------
+
+The converter samples at 4.9152 GS/s. Full-rate sample ``x[n]`` comes from lane
+``n mod 4``, so within one core cycle ``m`` the samples in time order are
+``x[4m]`` (lane 0), ``x[4m+1]``, ``x[4m+2]`` and ``x[4m+3]``.
+
+Each lane sends a 12-bit two's complement sample and an over-range bit on both
+edges of its forwarded 614.4 MHz clock, so one forwarded-clock period carries
+two consecutive samples of one lane. The rising-edge sample is the earlier one.
+
+Lane capture
+~~~~~~~~~~~~
+
+The 13 rising-edge flops take ``{ovr, data}`` on the rising edge, the 13
+falling-edge flops on the falling edge. On every rising edge one FIFO entry is
+written from the previous rising-edge sample and the falling-edge sample that
+followed it. The entry is 31 bits:
+
+=========  ==============  ==============================================
+Bits       Field           Meaning
+=========  ==============  ==============================================
+12:0       first           rising-edge sample ``{ovr, data[11:0]}``
+25:13      second          falling-edge sample ``{ovr, data[11:0]}``
+29:26      count           entries since the lane's last marker, mod 16
+30         marker_seen     a marker has been seen since the lane reset
+=========  ==============  ==============================================
+
+The marker is the first-half sample ``{ovr = 1, data = 12'h000}``: the over-range
+bit with the mid-scale code, which conversion cannot produce. The marker is
+recognised only in the first half of an entry. An entry holding a marker has
+count 0 and sets ``marker_seen``; every later entry counts up by one, wrapping
+at 16. After a lane reset the count restarts at 0 and ``marker_seen`` is 0 until
+the next marker.
+
+The write pointer is a 4-bit Gray count (3 address bits and a wrap bit),
+registered in the forwarded-clock domain. The FIFO storage is a flop array read
+by the core side through a multiplexer. A read is safe because the core reads
+only entries that the synchronized write pointer shows as written.
+
+Lane alignment
+~~~~~~~~~~~~~~
+
+Each lane's read side synchronizes the write pointer through two flops and keeps
+a binary read pointer. The level seen by the reader is the difference of the
+two. Reading starts from the synchronized write pointer after a core reset or a
+lane reset, so the reader never reads an entry that was written before it.
+
+Alignment runs in one of two ways.
+
+* Marker alignment. Each lane drops entries until an entry whose first half is a
+  marker is at the head, then holds.
+* Count alignment, used only directly after a core reset, and only if the first
+  entry read on every lane has ``marker_seen`` set. The head counts are compared
+  modulo 16, the latest of them becomes the target, and every other lane drops
+  entries until its head count equals the target.
+
+Once every lane holds and the lowest lane level has reached the start level of
+3 entries, all four read pointers advance together by one entry every second
+core cycle. The serializer sends the first half of the entries in one cycle and
+the second half in the next, so the correction path gets one sample of every
+lane in every core cycle. Equal counts mean equal sampling instants, because the
+four markers mark one sampling instant.
+
+Alignment is lost when any lane underflows (level 0 when a read is due) or
+overflows (level 7 or more), and when any lane reset is asserted. Loss of
+alignment stops the sample stream at once, sets a status event and can raise
+``irq``. After a FIFO error or a lane reset, alignment needs new markers on all
+four lanes, because a lost forwarded-clock edge leaves the counts of the
+affected lane behind the others. Count alignment is used only after a core
+reset, when the lane write sides kept running.
+
+Figures of the alignment:
+
+================================================  ==============================
+Figure                                            Value
+================================================  ==============================
+start level (lowest lane, seen by the reader)     3 entries
+overflow flag (any lane, seen by the reader)      7 entries or more
+tolerated marker skew between lanes               2 entries (2 forwarded-clock periods, 3.26 ns)
+tolerated drift of each lane after alignment      +/- 1 entry (1.63 ns)
+marker after lane reset release                   4 or more forwarded-clock rising edges
+================================================  ==============================
+
+The margins follow from the depth of 8. The pointer synchronizer lags by up to
+two entries, so a seen level of 7 can be a true level of 8, at which the writer
+overwrites the head. A lane whose marker came 2 entries early starts at a seen
+level of 5 and may drift by one entry before the overflow flag. The lane whose
+marker came last starts at 3 and may drift by one entry before its seen level
+reaches 1.
+
+Correction path
+~~~~~~~~~~~~~~~
+
+The correction path works on whole frames (the four samples of one core cycle).
+Lane ``k`` of frame ``m`` is ``x[4m+k]``. A sample window holds frames ``m-1``,
+``m`` and ``m+1``, so that every tap that a branch FIR needs is present.
+
+Lanes 1 to 3 pass through third-order Farrow filters. With ``N = FIR_TAPS``
+taps, tap ``j`` runs from ``-floor((N-1)/2)`` to ``ceil((N-1)/2)`` (for ``N = 6``
+that is ``-2`` to ``3``). The four branch FIRs are
+
+::
+
+    S_b = sum_j c_b[j] * x[n+j]                 b = 0..3
+    v_b = (S_b + 32) >>> 6                      21-bit signed, 4 fraction bits
+
+where ``c_b[j]`` are 12-bit signed coefficients with 10 fraction bits. The
+branches are combined by Horner evaluation in the lane's 10-bit signed delay
+code ``dc`` (``d = dc / 2048``, from -0.25 to +0.25 sample):
+
+::
+
+    a3 = v3
+    a2 = ((a3 * dc + 1024) >>> 11) + v2
+    a1 = ((a2 * dc + 1024) >>> 11) + v1
+    y  = ((a1 * dc + 1024) >>> 11) + v0         22-bit signed, 4 fraction bits
+
+The filter interpolates the lane's signal at time ``n + d``, so a positive delay
+code moves the output sample later. A lane that samples ``tau`` late is
+corrected by ``d = -tau``. Lane 0 is the reference: ``y = x * 16``, delayed by
+the same number of register stages.
+
+Every lane is then trimmed with its gain ``g`` (16-bit unsigned, 1.0 = 32768)
+and its offset ``o`` (12-bit signed, in output LSBs):
+
+::
+
+    z   = (y * g + 16384) >>> 15
+    out = saturate16(z + o)
+
+``out`` is 16-bit signed and saturates at -32768 and 32767. With unit gain the
+output is the input times 16.
+
+Each correction is sampled once per sample, where it is first used (the delay at
+the start of the Horner stages, gain and offset at the start of the trim), and
+travels with the sample. A change of a correction reaches the port within 14
+cycles; samples in flight may still carry the old value.
+
+Coefficients
+~~~~~~~~~~~~
+
+The coefficients follow the Farrow structure of "FPGA Implementation of Farrow
+Structure for Time Interleaved Analog to Digital Converter Clock Skew
+Compensation", sections II and III: a family of Lagrange fractional-delay FIRs
+over the delay range is fitted tap by tap with a third-order polynomial in the
+delay by least squares, and the polynomial coefficients become the branch FIRs.
+``model/fit_coefficients.py`` computes them for every ``FIR_TAPS`` from 4 to 8
+and writes ``rtl/tiadc_coeff_pkg.sv``.
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Cycles from the FIFO read to the ``ddc_data`` port:
+
+========================================================  ======
+Stage                                                      Cycles
+========================================================  ======
+FIFO read multiplexer and register                         1
+serializer and lane lock                                   1
+sample window (one frame of look-ahead)                    1
+branch FIRs (constant multiplies and adder tree)           2
+Horner, three multiply-adds of two cycles each             6
+gain multiply                                              2
+offset, rounding and saturation                            1
+output register                                            1
+total, first half of an entry                              15
+total, second half (leaves the serializer a cycle later)   16
+========================================================  ======
+
+The limit is 18 cycles, so two cycles are left for stages that placed timing
+shows to be too long. ``ddc_data`` is 0 in every cycle in which ``ddc_valid`` is
+low.
+
+Snapshot buffer
+~~~~~~~~~~~~~~~
+
+A snapshot is 2,048 consecutive aligned frames of raw samples. Word ``w`` holds
+frame ``w`` of the snapshot as ``{12'b0, lane3, lane2, lane1, lane0}``, each
+lane ``{ovr, data[11:0]}``. Macro ``j`` holds words ``256j`` to ``256j+255``, so
+one macro is written at a time. The raw word is registered at the unit's input
+and again beside the macro bank, one copy for each pair of macro columns, so no
+net fans out to all eight macros.
+
+A capture starts at the first aligned frame after the request and ends after
+2,048 frames. If alignment is lost before the end, the capture is aborted and
+the buffer is marked as holding no valid snapshot. Each macro's clock passes
+through its own clock gate, which is open only while that macro is written or
+read. The write pipeline has a gate of its own.
+
+The buffer has one read port. The estimator reads in a fixed slot of its
+four-cycle schedule, and a bus read is served in the first free cycle, within
+four cycles.
+
+Estimator
+~~~~~~~~~
+
+The estimator works in closed loop on corrected samples, because statistics of
+raw samples do not change when the corrections change. When it is enabled, the
+lanes are aligned and ``snap_hold`` is clear, it requests a snapshot. It then
+reads the snapshot in order, one word every four cycles, and passes each word
+through its own time-shared copy of one Farrow lane and the trim, with the
+corrections in force. It therefore sees exactly what the correction path would
+send for those samples.
+
+Word ``w`` needs words ``w-1`` and ``w+1`` for its taps, so corrected samples
+exist for words 1 to 2046. Over words ``w = 1`` to ``2045`` the estimator
+accumulates for each lane ``k``:
+
+==========  ===============================================  ===========
+Statistic   Definition                                       Width
+==========  ===============================================  ===========
+M_k         sum of ``y_k[w]``                                28 signed
+Q_k         sum of ``y_k[w]^2``                              42 unsigned
+P_k         sum of ``y_k[w] * y_(k+1)[w]``, k = 0..2;        43 signed
+            P_3 is the sum of ``y_3[w] * y_0[w+1]``
+==========  ===============================================  ===========
+
+A block is the processing of one snapshot. A block is discarded, with no slot
+written and no step, if alignment is lost during its capture or processing, or
+if the bus writes a correction during its processing.
+
+The twelve results of a block go to slot ``s = block mod 16`` of the statistics
+memory, word ``16 s + i`` with ``i`` = 0 to 3 for ``M``, 4 to 7 for ``Q`` and 8
+to 11 for ``P`` (words 12 to 15 of a slot are written as 0). Slots 0 to 7 are in
+the first ``fakeram7_128x64`` and slots 8 to 15 in the second. Running totals
+``T_i`` (48-bit signed) over the valid slots are kept by adding the new block and
+subtracting the one it replaces, which is read before the write. A valid bit for
+each slot, cleared by the core reset and after every step, keeps unwritten and
+out-of-date slots out of the totals. ``n`` is the number of valid slots.
+
+After each block, when ``n`` has reached ``blocks_per_step``, the estimator
+decides a step for every correction from the totals, all in the same cycle:
+
+* Offset, lanes 0 to 3: with step ``s = 2^e``, if ``T_M,k > n * 2^(e+10)`` the
+  offset decreases by ``s``; if ``T_M,k < -n * 2^(e+10)`` it increases by ``s``.
+  This steps when the mean error is more than half a step.
+* Gain, lanes 1 to 3: with ``D = T_Q,k - T_Q,0`` and ``t = T_Q,0 >>> gain_shift``,
+  the gain decreases by ``2^e`` if ``D > t`` and increases by ``2^e`` if
+  ``D < -t``.
+* Delay, lanes 1 to 3: with ``D = T_P,k - T_P,k-1`` (correlation with the next
+  sample minus correlation with the previous one) and
+  ``t = T_Q,0 >>> delay_shift``, the delay decreases by ``2^e`` if ``D > t`` and
+  increases by ``2^e`` if ``D < -t``. A lane that samples late correlates more
+  with the next sample, and a lower delay code moves its output earlier.
+
+Each of the eleven quantities keeps its own step exponent ``e``, which starts at
+its kind's ``step_max``. When a quantity steps in the direction opposite to its
+last step, its exponent first drops by one, but not below ``step_min``. Results
+are clamped to the register ranges (delay -512 to 511, gain 0 to 65535, offset
+-2048 to 2047). If any correction changed, every slot valid bit and every total
+is cleared, so the next decision rests on blocks measured wholly at the new
+settings. A bus write to a correction wins over a step of the same correction
+in the same cycle, resets that quantity's exponent to ``step_max`` and its last
+direction to none, and the estimator goes on from the written value.
+
+The reference model (``model/``) shows the number of steps in which the loop
+settles for the injected mismatches of the tests, and that it holds there.
+
+Resets
+------
+
+Each domain has its own active-low reset.
+
+``core_rst_n`` (asynchronous, released through a reset synchronizer)
+  Clears alignment, the correction pipeline's valid bits, the snapshot and
+  estimator state, the slot valid bits and totals, the sticky events, and sets
+  the corrections to delay 0, gain 1.0, offset 0. The lane write sides keep
+  running, so after release the core aligns from the entry counts if every lane
+  has seen a marker, and waits for markers otherwise. The register block keeps
+  its settings, and the core takes a fresh copy of them when its reset ends. A
+  bus access that needs the core gets an ERROR response once the core reset is
+  seen in the hclk domain.
+
+``hresetn`` (sampled by hclk as a synchronous reset)
+  Resets the register block: settings to their reset values, the holding
+  register, and the bus side of the crossings. The core keeps running and
+  receives the reset settings through the settings crossing. The slave accepts a
+  transfer in the first hclk cycle after ``hresetn`` rises.
+
+``lane{k}_rst_n`` (asynchronous, released through a reset synchronizer in each domain)
+  Resets lane ``k``'s write side (count, ``marker_seen``, write pointer) while its
+  forwarded clock runs, and through a core_clk reset synchronizer holds the
+  lane's read side and pointer synchronizer in reset and drops alignment. After
+  the release, alignment waits for markers on all four lanes. The converter must
+  send its marker on the fourth rising edge of ``fwd_clk{k}`` after the release
+  or later.
+
+All flops other than the reset synchronizers reset synchronously, because ASAP7
+has no scan flop with an asynchronous reset. In test mode each reset
+synchronizer's output is bypassed by its reset port.
+
+Clocks and crossings
+--------------------
+
+================  =====  ==================  ===========  ================  ===============
+Clock             Mode   Source              Period       Setup uncertainty Hold uncertainty
+================  =====  ==================  ===========  ================  ===============
+core_clk          func   port, east edge     813.8 ps     24.5 ps           8 ps
+fwd_clk0..3       func   ports, south edge   1627.6 ps    48.9 ps           8 ps
+hclk              func   port, east edge     3333.3 ps    100 ps            8 ps
+scan_clk          shift  all six clock ports 10 ns        300 ps            8 ps
+================  =====  ==================  ===========  ================  ===============
+
+The six functional clocks are asynchronous to each other. The crossings are:
+
+=====================================  ===========================================
+Crossing                               Scheme
+=====================================  ===========================================
+lane FIFO write pointer                Gray pointer through a two-flop synchronizer
+lane FIFO entries                      data qualified by the synchronized pointer
+lane reset into core_clk               reset synchronizer
+core reset seen by hclk                two-flop synchronizer
+bus access, hclk to core_clk           four-phase request with held address and data
+bus access, core_clk to hclk           four-phase acknowledge with held read data
+settings, hclk to core_clk             four-phase request with a held settings word
+interrupt, core_clk to hclk            two-flop synchronizer
+=====================================  ===========================================
+
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most
+the shorter period of its two clocks, with ``set_false_path -hold`` on the same
+paths.
+
+Implementation units
+--------------------
+
+One module per file under ``rtl/``.
+
+===========================  ==================================================
+Module                       Function
+===========================  ==================================================
+tiadc_corrector              top level
+tiadc_pkg                    widths, FIR_TAPS, reset values
+tiadc_coeff_pkg              generated branch coefficients for 4 to 8 taps
+tiadc_lane_capture           one lane's capture flops, marker, count, FIFO storage
+tiadc_lane_align             read sides, alignment, serializer (four lanes)
+tiadc_corr_path              correction path of four lanes
+tiadc_window                 sample window
+tiadc_farrow_branches        four branch FIRs of one lane
+tiadc_farrow_horner          Horner evaluation
+tiadc_trim                   gain, offset, rounding and saturation
+tiadc_snapshot               snapshot buffer
+tiadc_estimator              estimator
+tiadc_corrections            core-owned delay, gain and offset registers
+tiadc_core_regs              core side of the bus crossing, events, status
+tiadc_ahb_slave              AHB-Lite slave, settings, holding register
+tiadc_sync                   two-flop synchronizer
+tiadc_reset_sync             reset synchronizer with test bypass
+tiadc_clock_gate             integrated clock gate with scan enable
+tiadc_sram_snapshot          wrapper of fakeram_256x64
+tiadc_sram_stats             wrapper of fakeram7_128x64
+===========================  ==================================================

@@ -1,0 +1,165 @@
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan
+alone, in three passes: ordinary operation, limits and mode changes, and the
+budgets. A second review read the plan and the requirements again and sent five
+more cases (S1 to S5). Each row gives the failing case, its severity, the fix
+now in the specification, and the test or run that covers it. Bench runs are
+named by their plusargs (``test=...``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Statistics of raw samples do not change when the corrections change, so
+       a lane with +8 ps of skew steps its delay to the limit and stays there.
+     - high
+     - Closed loop: the estimator passes every snapshot word through its own
+       Farrow lane and trim with the corrections in force; a step rests only on
+       blocks measured at the settings in force.
+     - model ``settle.py``; bench ``test=estimator``
+   * - R2
+     - A 1% gain mismatch between lanes 0 and 2 reads as skew of lane 1; lane
+       3's product had one term fewer than the others.
+     - high
+     - Closed loop, lane 0 as the reference for gain and delay, all four
+       products over the same 2,045 words.
+     - model ``settle.py``; bench ``test=estimator``
+   * - R3
+     - A master copy of a correction in the register block overwrites the
+       estimator's value on a resend of settings.
+     - medium
+     - Corrections are core-owned; a bus write wins over a step in the same
+       cycle and the estimator goes on from it; the bus reads live values.
+     - bench ``test=bus``
+   * - R4
+     - A snapshot dump or a 38-bit total read in two halves tears across a
+       refill or an update.
+     - medium
+     - ``snap_hold`` stops new snapshots; a 64-bit holding register is loaded
+       by the low-half read.
+     - bench ``test=bus``
+   * - R5
+     - The second half of an entry leaves the serializer a cycle later, so its
+       latency is 16, not 15.
+     - low
+     - The latency table shows 16 as the worst case.
+     - latency simulation
+   * - R6
+     - A lane reset at write pointer 15 looks like one more write to the core,
+       which then reads a stale entry; a core reset alone has the mirror fault.
+     - high
+     - Each lane reset also resets the lane's read side through a core_clk
+       reset synchronizer and drops alignment; read pointers restart from the
+       synchronized write pointers.
+     - bench ``test=lane_reset``, ``test=core_reset``
+   * - R7
+     - After a core reset the statistics memory holds old blocks, so the
+       totals subtract garbage.
+     - high
+     - A valid bit for each slot, cleared by the core reset and after each
+       step.
+     - bench ``test=core_reset``, ``test=estimator``
+   * - R8
+     - A reset synchronizer on ``hresetn`` loses a transfer in the first cycle
+       after release; a marker in the first edges after a lane reset is lost.
+     - high
+     - ``hresetn`` is a synchronous reset; the marker must come on the fourth
+       rising edge after a lane reset or later.
+     - bench ``test=bus_reset``, ``test=lane_reset``
+   * - R9
+     - After a core reset alone no marker comes, so the output stays dead.
+     - medium-high
+     - Each entry carries a count since the marker; after a core reset the core
+       aligns from the counts.
+     - bench ``test=core_reset``
+   * - R10
+     - A core reset during a bus write lets the core carry it out while the bus
+       answers ERROR; a stopped core_clk hangs the bus.
+     - medium
+     - Four-phase handshake; ERROR only once the core reset is seen or after a
+       timeout, with the request held after a timeout (see S5).
+     - bench ``test=timeout``
+   * - R11
+     - Sizing the outline from the area before the scan swap starts placement
+       near 61%.
+     - high
+     - Starting utilization is measured after the scan swap, taps included,
+       over the core less macros and halos.
+     - CI floorplan check on the placed design
+   * - R12
+     - ``set_max_delay -datapath_only`` is refused by the timer.
+     - medium
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+     - sign-off ``--early`` in CI
+   * - R13
+     - The IR run adds the macro powers to what Liberty gives, up to about
+       60 mW against 11.5 mW.
+     - medium
+     - Kept as a bound; each macro's figure is read from the IR run.
+     - whole sign-off run (not yet made)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After a lane reset and then a core reset before the markers, count
+       alignment matches a count that did not start at a marker and puts the
+       lane six core cycles out of place.
+     - high
+     - Each entry carries ``marker_seen``; count alignment is used only if the
+       first entry of every lane has it set, and markers are awaited otherwise.
+     - bench ``test=core_reset``
+   * - S2
+     - A forwarded clock that stops for five periods leaves its lane's count
+       behind; re-aligning on counts after the underflow puts that lane ten
+       core cycles late.
+     - high
+     - After a FIFO overflow or underflow alignment needs new markers; the
+       interface asks for a lane reset after a stopped forwarded clock.
+     - bench ``test=fifo_error``
+   * - S3
+     - While a lane is not aligned the estimator keeps stepping from a dead or
+       misaligned lane and drives the corrections to their limits.
+     - high
+     - A snapshot starts only while aligned; loss of alignment during capture
+       or processing discards the block; no step without a complete block.
+     - bench ``test=estimator``
+   * - S4
+     - Stitching by location puts a rising-edge flop ahead of a falling-edge
+       flop of the same clock, so the rising flop's captured value is never
+       observed.
+     - medium
+     - Falling-edge flops stand at the head of their chains, one lane per
+       chain, so no chain passes from a rising-edge to a falling-edge flop; the
+       scan script checks the order.
+     - CI floorplan and scan check
+   * - S5
+     - A bus timeout while the request sits in the core's synchronizer lets
+       the core carry out the write after the ERROR, or a mixture of two
+       accesses.
+     - medium
+     - After a timeout the request and its address and data stay held until
+       the core answers or either side resets, and other core accesses get
+       ERROR meanwhile. The interface states that a timed-out access may still
+       take effect.
+     - bench ``test=timeout``

@@ -97,7 +97,8 @@ Alignment runs in one of two ways.
 * Count alignment, used only directly after a core reset, and only if the first
   entry read on every lane has ``marker_seen`` set. The head counts are compared
   modulo 16, the latest of them becomes the target, and every other lane drops
-  entries until its head count equals the target.
+  entries until its head count equals the target. Counts 8 apart have no
+  latest one, and alignment then waits for markers.
 
 Once every lane holds and the lowest lane level has reached the start level of
 3 entries, all four read pointers advance together by one entry every second
@@ -298,8 +299,43 @@ settings. A bus write to a correction wins over a step of the same correction
 in the same cycle, resets that quantity's exponent to ``step_max`` and its last
 direction to none, and the estimator goes on from the written value.
 
-The reference model (``model/``) shows the number of steps in which the loop
-settles for the injected mismatches of the tests, and that it holds there.
+Some details decide the exact sequence of corrections, and the reference model
+follows them. A step's direction is decided with the exponent in force, and a
+reversal then lowers the exponent before the step is applied. The last
+direction is recorded even when clamping leaves the value unchanged. The slot
+is the count of blocks done modulo 16, and a discarded block is not counted.
+
+Settling
+~~~~~~~~
+
+The reference model (``model/settle.py``) closes the loop over 200 blocks of a
+converter model with 0.5 LSB of noise, the mismatches of the design review's
+cases (skews 0, +8, -5 and +12 ps, gains 1, 1.01, 0.99 and 1.005, offsets 0, +6,
+-4 and +3 input LSB) and one step per block:
+
+=====================================  ==============  ========================
+Case                                   Blocks to settle Worst spur before, after
+=====================================  ==============  ========================
+tone at 397 MHz, reset settings         18              -35.5 dBc, -79.7 dBc
+tone at 1493 MHz, reset settings        17              -24.6 dBc, -70.7 dBc
+tone at 100 MHz, 1% gain error on       24              -52.1 dBc, -85.8 dBc
+lane 2 only
+=====================================  ==============  ========================
+
+Once settled, the corrections stay within 2 to 4 codes peak to peak for delay
+and offset and within 9 codes for gain. With one block per step the loop keeps
+stepping by one code, because the noise of a single block is larger than the
+dead bands. At 1493 MHz the settled gain and delay also absorb the 6-tap
+filter's own error, so they lie up to 0.7% and 29 codes from the values that the
+injected mismatch alone would give. In the 100 MHz case the delays swing by up
+to 255 codes while the gains settle, because a gain error between a lane's
+neighbours looks like skew, and return to within 3 codes of zero.
+
+The offset threshold is half the current step, and the step shrinks only on a
+reversal, so an offset error of up to half the first step can remain. An
+``offset_step_max`` of 4 or less keeps that below 8 output LSBs. A
+``gain_shift`` of 11 gave 1 dB less spur than the reset value of 12 in the
+100 MHz case but settled far more slowly, so the reset value stays.
 
 Resets
 ------

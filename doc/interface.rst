@@ -50,8 +50,9 @@ Down-converter output
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``ddc_valid`` is high for every frame that the block sends after alignment. While
-the lanes stay aligned it stays high in every cycle. ``ddc_data`` is 0 in every
-cycle in which ``ddc_valid`` is low.
+the lanes stay aligned it stays high in every cycle. The first and the last
+frame of an aligned run are not sent, because the taps of their filters reach
+outside the run. ``ddc_data`` is 0 in every cycle in which ``ddc_valid`` is low.
 
 Bus
 ~~~

@@ -215,7 +215,9 @@ total, second half (leaves the serializer a cycle later)   16
 
 The limit is 18 cycles, so two cycles are left for stages that placed timing
 shows to be too long. ``ddc_data`` is 0 in every cycle in which ``ddc_valid`` is
-low.
+low. A frame is sent only if the frames before and after it are aligned too,
+because its taps reach into both, so the first and the last frame of every
+aligned run are dropped.
 
 Snapshot buffer
 ~~~~~~~~~~~~~~~

@@ -140,8 +140,10 @@ bus write to a step size, dead band or        the corrections are unchanged; the
 enable                                        from the next decision
 bus read of a correction                      the live value
 bus read of the snapshot during a capture     the memory word as it is; the order against the capture
-                                              is free. Set ``snap_hold`` and wait for capture busy to
-                                              clear to read a whole snapshot
+                                              is free. A read of the macro being written waits until
+                                              the capture moves on, at most 256 core cycles. Set
+                                              ``snap_hold`` and wait for capture busy to clear to read
+                                              a whole snapshot
 bus read of the snapshot against the          the estimator reads first; the bus read waits at most
 estimator                                     four core cycles
 capture request while a capture is busy       ignored

@@ -237,7 +237,8 @@ read. The write pipeline has a gate of its own.
 
 The buffer has one read port. The estimator reads in a fixed slot of its
 four-cycle schedule, and a bus read is served in the first free cycle, within
-four cycles.
+four cycles. A bus read of the macro that is being written waits until the
+capture has moved on to the next macro, at most 256 cycles.
 
 Estimator
 ~~~~~~~~~
@@ -264,8 +265,11 @@ P_k         sum of ``y_k[w] * y_(k+1)[w]``, k = 0..2;        43 signed
 ==========  ===============================================  ===========
 
 A block is the processing of one snapshot. A block is discarded, with no slot
-written and no step, if alignment is lost during its capture or processing, or
-if the bus writes a correction during its processing.
+written and no step, if alignment is lost during its capture or processing, if
+the bus writes a correction (lane 0's gain included) during its processing, if
+a new capture starts during its processing, or if ``est_enable`` falls before it
+is stored. A bus write to a correction during the decision cancels that
+decision's steps, and the block stays counted.
 
 The twelve results of a block go to slot ``s = block mod 16`` of the statistics
 memory, word ``16 s + i`` with ``i`` = 0 to 3 for ``M``, 4 to 7 for ``Q`` and 8
@@ -291,7 +295,7 @@ decides a step for every correction from the totals, all in the same cycle:
   increases by ``2^e`` if ``D < -t``. A lane that samples late correlates more
   with the next sample, and a lower delay code moves its output earlier.
 
-Each of the eleven quantities keeps its own step exponent ``e``, which starts at
+Each of the ten quantities keeps its own step exponent ``e``, which starts at
 its kind's ``step_max``. When a quantity steps in the direction opposite to its
 last step, its exponent first drops by one, but not below ``step_min``. Results
 are clamped to the register ranges (delay -512 to 511, gain 0 to 65535, offset

@@ -1,0 +1,84 @@
+# Tool commands and their recipes, included by the top Makefile
+
+GATESYN := gatesyn
+LAYPNR := laypnr
+POPPY := poppy
+EQCHECK := eqcheck
+
+# Command lines
+PNR = $(LAYPNR) -threads $(THREADS) -exit
+SIM = $(POPPY) sim
+TOOL_VERSIONS = $(shell $(GATESYN) --version; $(EQCHECK) --version)
+
+# Synthesis
+SYNTH_ENV = STD_LIBERTY="$(STD_LIBERTY_SS)" MACRO_LIBERTY="$(MACRO_LIBERTY_TYP)" \
+            TECH_LEF=$(TECH_LEF) STD_LEF="$(STD_LEF)" MACRO_LEF="$(MACRO_LEF)" PLATFORM_DIR=$(PLATFORM_DIR)
+SYNTH = $(SYNTH_ENV) $(GATESYN) tools/synth.tcl
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@echo "gatesyn: $(SYNTH_DIR), log in $(SYNTH_DIR)/synth.log"
+	@rm -rf $(SYNTH_DIR)/stages
+	@$(SYNTH) $(SYNTH_DIR) $(THREADS) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# Branch FIR length study: the same synthesis on a copy of the RTL
+$(SWEEP_DIR)/taps%/results.txt: $(SYNTH_DIR)/inputs.sha256
+	@echo "gatesyn: FIR_TAPS = $*, log in $(@D)/synth.log"
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r rtl $(@D)/rtl
+	@sed -i 's/FIR_TAPS = [0-9]*;/FIR_TAPS = $*;/' $(@D)/rtl/tiadc_pkg.sv
+	@grep -q "FIR_TAPS = $*;" $(@D)/rtl/tiadc_pkg.sv
+	@$(SYNTH) $(@D) $(THREADS) $(SDC_FUNC) $(RTL_FILES:rtl/%=$(@D)/rtl/%) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+
+# Equivalence
+# eqcheck refuses paths through links and inputs in its working folder, so it
+# runs in the real build folder with its inputs copied one level below.
+EQ_ROOT = $(realpath $(BUILD))/eqcheck
+EQ_CLOCKS = $(CLOCK_PORTS:%=--clock %)
+EQ_LIBS = $(addprefix --lib ,$(STD_LIBERTY_SS) $(MACRO_LIBERTY_TYP))
+
+$(BUILD)/eqcheck/synth/passed: $(NETLIST)
+	@echo "eqcheck: $(EQ_ROOT)/synth, log in eqcheck.log there"
+	@rm -rf $(EQ_ROOT)/synth
+	@mkdir -p $(EQ_ROOT)/synth/in
+	@cp -r $(NETLIST) $(SYNTH_DIR)/reference.v $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/stages $(EQ_ROOT)/synth/in/
+	@python3 tools/eqcheck_job.py --top $(TOP) --golden in/reference.v --candidate in/$(TOP).v \
+	  --boxes in/reference.v.boxes --findings $(SYNTH_DIR)/reference.findings --hints in/stages \
+	  $(EQ_CLOCKS) $(EQ_LIBS) --threads $(THREADS) > $(EQ_ROOT)/synth/job.yaml
+	@cd $(EQ_ROOT)/synth && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+	@grep -h "Verdict" $(EQ_ROOT)/synth/eqcheck.log
+	@touch $@
+
+# The placed netlist is proved against the synthesized one, which the target
+# above proves against the RTL. It has scan: the enable is held off, and the
+# chain outputs, which the RTL ties low, are taken off both netlists.
+$(BUILD)/eqcheck/place/passed: $(PLACED_NETLIST) $(NETLIST)
+	@echo "eqcheck: $(EQ_ROOT)/place, log in eqcheck.log there"
+	@rm -rf $(EQ_ROOT)/place
+	@mkdir -p $(EQ_ROOT)/place/in
+	@cp $(SYNTH_DIR)/reference.v.boxes $(EQ_ROOT)/place/in/
+	@python3 tools/remove_output.py scan_out < $(NETLIST) > $(EQ_ROOT)/place/in/synthesized.v
+	@python3 tools/remove_output.py scan_out < $(PLACED_NETLIST) > $(EQ_ROOT)/place/in/placed.v
+	@python3 tools/eqcheck_job.py --top $(TOP) --golden in/synthesized.v --candidate in/placed.v \
+	  --boxes in/reference.v.boxes --gate-golden --constant scan_en=0 \
+	  $(EQ_CLOCKS) $(EQ_LIBS) --threads $(THREADS) > $(EQ_ROOT)/place/job.yaml
+	@cd $(EQ_ROOT)/place && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+	@grep -h "Verdict" $(EQ_ROOT)/place/eqcheck.log
+	@touch $@
+
+# Layout pictures, drawn by OpenROAD from a stage's DEF
+LAYOUT_VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit
+
+# Project simulations
+# Four states throughout, every register starting unknown, and a run exits
+# nonzero on $error or $fatal. Two threads each, whatever THREADS says.
+PROJECT_SIM = $(POPPY) sim --threads 2 --build-threads 2 --timescale 1ps/1ps
+LATENCY_SIM = $(PROJECT_SIM) --top tiadc_latency_tb $(LATENCY_SOURCES)
+LATENCY_SELFTEST_SIM = $(LATENCY_SIM) +latency_limit=$(LATENCY_SELFTEST_LIMIT)
+XCHECK_SIM = $(PROJECT_SIM) --top tiadc_xcheck_tb $(XCHECK_SOURCES)
+XCHECK_SELFTEST_SIM = $(XCHECK_SIM) +skip_core_reset

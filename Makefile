@@ -1,0 +1,94 @@
+# tiadc_corrector build
+
+TOP := tiadc_corrector
+BUILD := build
+THREADS ?= 2
+
+# Platform
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVOURS := RVT LVT SLVT
+CELL_GROUPS := AO INVBUF OA SIMPLE SEQ
+STD_LIBERTY_SS := $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),\
+                    $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib*)))
+MACROS := fakeram_256x64 fakeram7_128x64
+MACRO_LIBERTY_TYP := $(MACROS:%=$(LIB_DIR)/%.lib)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+STD_LEF := $(foreach tag,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+MACRO_LEF := $(MACROS:%=$(PLATFORM_DIR)/lef/%.lef)
+
+# Design
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+CLOCK_PORTS := core_clk fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3 hclk
+SDC_FUNC := constraints/$(TOP)_func.sdc
+SDC_SHIFT := constraints/$(TOP)_shift.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+# Results
+SYNTH_DIR := $(BUILD)/synth
+NETLIST := $(SYNTH_DIR)/$(TOP).v
+SWEEP_DIR := $(BUILD)/fir_sweep
+FIR_TAPS_RANGE := 4 5 6 7 8
+PLACED_NETLIST := $(BUILD)/place/$(TOP)_placed.v
+PLACED_DEF := $(BUILD)/place/$(TOP)_placed.def
+
+.DELETE_ON_ERROR:
+.PHONY: synth eqcheck eqcheck-place early early-place fir-sweep signoff-ci model-check ci FORCE
+
+synth: $(NETLIST)
+
+eqcheck: $(BUILD)/eqcheck/synth/passed
+
+eqcheck-place: $(BUILD)/eqcheck/place/passed
+
+# Constraints and taps before routing
+early: $(NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(NETLIST) --out $(BUILD)/signoff_early
+
+early-place: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out $(BUILD)/signoff_early_place
+
+# Cell count, area and slack for each branch FIR length
+fir-sweep: $(FIR_TAPS_RANGE:%=$(SWEEP_DIR)/taps%/results.txt)
+	@printf "taps\tcells\tregisters\tarea_um2\tworst_slack_ps\n" > $(SWEEP_DIR)/summary.tsv
+	@for taps in $(FIR_TAPS_RANGE); do \
+	  awk -v taps=$$taps '/^cells/ {c=$$2} /^registers/ {r=$$2} /^area/ {a=$$2} /^worst slack/ {s=$$3} \
+	    END {printf "%s\t%s\t%s\t%s\t%s\n", taps, c, r, a, s}' $(SWEEP_DIR)/taps$$taps/results.txt; \
+	done >> $(SWEEP_DIR)/summary.tsv
+	@cat $(SWEEP_DIR)/summary.tsv
+
+# Content stamps
+# A stage's stamp holds the sha256 of its inputs and of its command, and is
+# rewritten only when they change. A checkout or a touch that keeps the
+# content then redoes nothing.
+define update_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)' | sha256sum; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+FORCE:
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(call update_stamp,$(SYNTH) $(TOOL_VERSIONS))
+
+include tools/tools.mk
+include flow/flow.mk
+include tests/tests.mk
+
+# Reference model and generated files
+model-check:
+	python3 -m pytest -q model
+	python3 model/fit_coefficients.py --check
+	python3 model/make_vectors.py --check
+
+# Sign-off checks that need only the sources
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci
+
+# Continuous integration: every step runs, and the last line counts them
+ci:
+	@THREADS=$(THREADS) scripts/ci.sh

@@ -1,0 +1,64 @@
+# Flow settings by stage
+
+# Design and inputs
+set design tiadc_corrector
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build"}]
+set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build_dir/synth/$design.v"}]
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/${design}_func.sdc"}]
+set pnr_dir $build_dir/pnr
+set place_dir $build_dir/place
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 2}]
+
+# Libraries
+set threshold_flavors {R L SL}
+set macro_masters {fakeram_256x64 fakeram7_128x64}
+
+# Floorplan
+# Core width and height in um once the outline is frozen; while empty, the
+# outline is sized from the netlist.
+set core_size {}
+set start_utilization 0.56
+set core_aspect 2.0
+# Die margins of 1.08 um (four rows) at the long edges and 2.16 um at the
+# short ones keep the die 2:1 as well as the core.
+set core_margin {1.08 1.08 2.16 2.16}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 1.08
+set north_strip 4.32
+set south_band_min 8.0
+set hold_buffers_per_input 5
+set channel_density 0.5
+set capture_density 0.5
+set fifo_density 0.6
+
+# Pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_layer_west M6
+set lane_pin_pitch 0.864
+set east_pin_pitch 0.96
+
+# Power grid
+# M5 straps every 5.4 um cross each 16.72 um macro three times a net, which
+# is how the macros' M4 supply pins are reached. M7 carries the supply pins.
+set grid_rail_width 0.018
+set grid_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set grid_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set grid_m7 {width 0.544 spacing 0.32 pitch 10.8 offset 2.0}
+set grid_m6_m7_cut_pitch 0.078
+
+# Scan
+set scan_chain_count 8
+set scan_enable_port scan_en
+set lockup_master DLLx1_ASAP7_75t_R
+set scan_exclude_patterns {*reset_sync* *rst_sync*}
+set scan_strip_width 12.0
+
+# Placement
+set routing_layers_signal M2-M7
+set routing_layers_clock M4-M7
+set place_density 0.62
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DLL* DHL*}

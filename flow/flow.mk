@@ -1,0 +1,45 @@
+# Layout through placement, included by the top Makefile
+
+PNR_DIR := $(BUILD)/pnr
+PLACE_DIR := $(BUILD)/place
+FLOW_COMMON := flow/config.tcl flow/setup.tcl flow/util.tcl
+LAYOUT_ENV = THREADS=$(THREADS) BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC_FUNC)
+PICTURE_STAGE ?= place
+
+.PHONY: floorplan pdn place check-floorplan picture
+
+floorplan: $(PNR_DIR)/floorplan.odb
+pdn: $(PNR_DIR)/pdn.odb
+place: $(PLACED_DEF) $(PLACED_NETLIST)
+
+# Each stage starts from the database of the one before, and runs again
+# only when the content of its inputs or its command changes.
+$(PNR_DIR)/floorplan.sha256: $(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
+	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
+
+$(PNR_DIR)/pdn.sha256: $(PNR_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
+	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
+
+$(PNR_DIR)/place_scan.sha256: $(PNR_DIR)/pdn.odb flow/place_scan.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
+	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
+
+$(PNR_DIR)/place.sha256: $(PNR_DIR)/place_scan.odb flow/place.tcl $(FLOW_COMMON) FORCE
+	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
+
+$(PNR_DIR)/%.odb: $(PNR_DIR)/%.sha256
+	$(LAYOUT_ENV) $(PNR) flow/$*.tcl > $(PNR_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$*.log; exit 1; }
+	@grep -h "^outline\|^starting utilization\|^scan\|^lane\|^bank" $(PNR_DIR)/$*.log || true
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/place.odb
+	@test -s $@
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(PLACED_DEF) $(PNR_DIR)/place_scan.odb
+	CHECK_DEF=$(PLACED_DEF) START_DEF=$(PNR_DIR)/place_scan.def $(PNR) scripts/check_floorplan.tcl
+
+picture: $(PNR_DIR)/$(PICTURE_STAGE).png
+
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.odb
+	PICTURE_DEF=$(PNR_DIR)/$*.def PICTURE=$@ $(LAYOUT_VIEWER) flow/picture.tcl > $(PNR_DIR)/$*_picture.log 2>&1 \
+	  || { tail -20 $(PNR_DIR)/$*_picture.log; exit 1; }

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Runs each integration step in turn and counts passes and failures
+set -u
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+run_step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Sources
+run_step model make model-check
+run_step signoff-sources make signoff-ci THREADS=$threads
+
+# Project simulations and their self-tests
+run_step latency make latency
+run_step latency-selftest make latency-selftest
+run_step xcheck make xcheck
+run_step xcheck-selftest make xcheck-selftest
+
+# Flow through placement
+run_step synthesis make synth THREADS=$threads
+run_step equivalence-synth make eqcheck THREADS=$threads
+run_step place make place THREADS=$threads
+run_step floorplan-targets make check-floorplan THREADS=$threads
+run_step equivalence-place make eqcheck-place THREADS=$threads
+run_step signoff-early make early-place THREADS=$threads
+
+if [ ${#failures[@]} -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,95 @@
+# tiadc_corrector sign-off configuration
+
+include = "signoff/tiadc_corrector.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/tiadc_corrector.v"
+def = "build/final/tiadc_corrector.def"
+gds = "build/final/tiadc_corrector.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tiadc_corrector_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tiadc_corrector_shift.sdc"]
+
+# Both SRAMs have a typical view only. The kit's fakeram7_128x64 ships no
+# usable model, so both take the project's own.
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+# Scan is swapped in and stitched after the floorplan, so equivalence holds
+# the enable off and leaves the chain ports alone.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; the RTL ties scan_out low"
+
+# Lockup latches join the scan chains where they pass from one clock tree to
+# the next.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, open while the launching clock is low"
+
+# Crossings, scan shift
+# In shift every register runs on the scan clock and test_mode passes the
+# reset ports straight to the registers.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
+reason = "test mode bypasses the reset synchronizers, and the tester holds the resets during shift"
+
+# Crossings, functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_ahb.u_core_rst_seen.sync_stage1_q*"]
+reason = "the bus side follows the raw core reset through a two-flop synchronizer to answer ERROR while the core is in reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
+reason = "asynchronous resets, asserted at any time and released through reset synchronizers in each domain they reach"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane0.wr_ptr_gray_q*", "u_lane1.wr_ptr_gray_q*", "u_lane2.wr_ptr_gray_q*", "u_lane3.wr_ptr_gray_q*"]
+reason = "Gray write pointer of a lane FIFO, one bit changes per write"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane0.storage_q*", "u_lane1.storage_q*", "u_lane2.storage_q*", "u_lane3.storage_q*"]
+reason = "FIFO entries, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.acc_req_q", "u_ahb.set_req_q"]
+reason = "four-phase requests of the bus access and settings handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.acc_addr*", "u_ahb.acc_write*", "u_ahb.acc_wdata*", "u_ahb.set_word_q*"]
+to = ["u_core_regs.addr_q*", "u_core_regs.write_q*", "u_core_regs.wdata_q*", "u_core_regs.settings_q*"]
+reason = "access address, data and settings word, held until the acknowledge and taken after the synchronized request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.ack_q", "u_core_regs.set_ack_q", "u_core_regs.irq_core"]
+reason = "four-phase acknowledges and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.rdata_q*"]
+reason = "read data, held with the acknowledge and taken after the synchronized acknowledge"

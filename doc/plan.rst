@@ -407,6 +407,125 @@ Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of at most
 the shorter period of its two clocks, with ``set_false_path -hold`` on the same
 paths.
 
+Scan
+----
+
+Every flop except the reset synchronizers' is swapped for a scan flop
+(``SDFHx*`` for rising-edge and ``SDFLx*`` for falling-edge flops) after the
+floorplan. ASAP7's scan flops drive only QN, so the chains invert, and a flop
+that drove Q gets an inverter behind it. Eight chains are
+stitched by location after a first global placement:
+
+* chain ``k`` (k = 0 to 3) starts with lane ``k``'s flops, falling-edge ones
+  first, so that no chain passes from a rising-edge flop to a falling-edge
+  flop of one clock, where the rising flop's captured bit would be overwritten
+  before it is shifted out;
+* chain 7 starts with the hclk flops;
+* the core_clk flops fill every chain, column by column in serpentine order.
+
+A lockup latch (``DLLx1``) stands wherever a chain passes from one clock tree
+to another. No chain ends on a synchronizer's first stage. Clock gates take
+``scan_en`` on SE. In test mode each reset synchronizer's output is bypassed by
+its reset port.
+
+In the ``shift`` mode ``scan_en`` and ``test_mode`` are held at 1 and one clock,
+``scan_clk`` at 100 MHz, is defined on all six clock ports. At-speed capture is
+timed by the ``func`` mode.
+
+Floorplan
+---------
+
+::
+
+                     north: ddc_data (lane 0 .. lane 3), ddc_valid
+     +--------------------------------------------------------------------+
+   w | snapshot bank, 2 rows x 4  | stats | estimator, correction path,    | e
+   e | columns, pins facing two   | SRAMs | output registers at north      | a
+   s | channels                   |       |                                | s
+   t |----------------------------+-------+--------------------------------| t
+     | lane FIFO read sides, alignment, snapshot write pipeline           | bus,
+     | lane 0 capture+FIFO | lane 1 ...     | lane 2 ...    | lane 3 ...   | core_clk
+     +--------------------------------------------------------------------+
+          south: lane 0, lane 1, lane 2, lane 3 (data, ovr, fwd_clk, rst_n)
+
+The outline is a 2:1 rectangle. The snapshot bank stands against the west edge
+as four columns of two ``fakeram_256x64``. All macro pins are on the left edge
+on M4, so columns 0 and 1 face each other across one channel and columns 2 and
+3 across another, with columns 1 and 2 back to back. Each channel is sized
+from the pins that face it: room for five hold buffers on every input and a
+cell on every output at half density, or the M3 and M5 tracks that one macro's
+pins need, whichever is larger. The two ``fakeram7_128x64`` stand against the
+back of column 3, in the middle of the die, with their pins facing east to the
+estimator. A soft blockage along every macro's pin edge keeps the global placer
+out of the strip that hold repair will need.
+
+Each lane's 26 capture flops are fenced right above the lane's data pins in an
+exclusive region, and the rest of the lane's capture unit (FIFO storage and
+write pointer) in a box just north of them, so the capture flops sit within a
+few microns of their pins and the half-cycle path to the storage stays short.
+The correction path and the estimator fill the east part of the die between
+the FIFO read sides and the north output pins.
+
+Pins:
+
+==========  ================================================================
+Edge        Pins
+==========  ================================================================
+south       lane groups in order 0 to 3 from west to east, each in the middle
+            of its quarter, with ``fwd_clk{k}`` at the centre of its group
+north       ``ddc_data`` in lane order from west to east, then ``ddc_valid``
+east        ``core_clk`` in the middle, the bus and ``irq`` above and below it
+west        ``scan_en``, ``test_mode``, and each chain's input beside its
+            output, on M6 over the snapshot bank
+==========  ================================================================
+
+Outline
+~~~~~~~
+
+Starting utilization is the area of the standard cells after the scan swap,
+taps included, over the rows that the macros and their halos leave, before any
+placement repair. It is set to 56%. The floorplan script sizes the core from
+the synthesized netlist: it adds 0.073 um\ :sup:`2` for every flop that the
+swap will change and the taps that the free rows need, and solves for the
+height of a 2:1 core whose free rows hold that area at 56%. The bank sets the
+least height: two macro rows of 42 um, a 4.32 um strip above them for the
+north pins' buffers and at least 8 um below for the lane capture band. The
+figures of each run are in the run records, and the outline is fixed at RTL
+freeze.
+
+Power grid
+~~~~~~~~~~
+
+The grid runs from M1 to M7. Followpins on M1 carry the rails of the rows, M5
+straps every 5.4 um cross each 16.72 um macro three times a net and reach the
+macros' M4 supply pins, M6 straps every 5.4 um carry the current north and
+south, and M7 straps every 10.8 um are the block's supply pins.
+
+Timing budgets
+--------------
+
+Every path is timed at SS with maximum RC and at FF with minimum RC, with 5%
+OCV derates on cells and nets, 10% on the SRAMs (typical-only views), and the
+uncertainties of the clock table.
+
+The lane inputs are timed against ``fwd_clk{k}`` at its pin on both edges. The
+data is valid from 230 ps before to 230 ps after each edge of the 814 ps UI, so
+the input delay is 584 ps (max) and 230 ps (min) against the launching edge.
+The capture flops' clock latency counts against that window, which is why the
+capture flops are fenced at the pins and each lane's tree is balanced over its
+26 flops. The spread of data arrival minus clock arrival over the 26 flops must
+stay under 50 ps. The duty-cycle error of 3% (48.8 ps) shortens the half-cycle
+path from the falling-edge flops to the FIFO storage and is added to that
+path's setup uncertainty.
+
+``ddc_data`` and ``ddc_valid`` have an output delay of 45% of the core period
+(366.2 ps) against the mean clock arrival, because the down-converter abuts the
+block. The bus ports have 1.5 ns in and out against hclk.
+
+The SRAM read path is the longest fixed path: clock to ``rd_out`` of the
+``fakeram_256x64`` view, derated by 10%, leaves about 140 ps at SS to the read
+register, which therefore stands right at the macro output.
+
 Implementation units
 --------------------
 

@@ -82,3 +82,6 @@ LATENCY_SIM = $(PROJECT_SIM) --top tiadc_latency_tb $(LATENCY_SOURCES)
 LATENCY_SELFTEST_SIM = $(LATENCY_SIM) +latency_limit=$(LATENCY_SELFTEST_LIMIT)
 XCHECK_SIM = $(PROJECT_SIM) --top tiadc_xcheck_tb $(XCHECK_SOURCES)
 XCHECK_SELFTEST_SIM = $(XCHECK_SIM) +skip_core_reset
+
+# Scan shift simulation on a netlist, the PDK's cells without their timing
+SCAN_SIM = $(PROJECT_SIM) -nospecify --top tiadc_scan_shift_tb

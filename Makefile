@@ -76,6 +76,7 @@ $(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
 include tools/tools.mk
 include flow/flow.mk
 include tests/tests.mk
+include tests/scan.mk
 
 # Reference model and generated files
 model-check:

@@ -77,14 +77,22 @@ set_output_delay {*}$bus_outside -max 1500.0 $bus_outputs
 set_output_delay {*}$bus_outside -min 0.0 $bus_outputs
 
 # Scan chain ports
-# Each scan input is timed against the clock of the flop that heads its
-# chain: chains 0 to 3 begin in lane 0 to 3, chain 7 in the bus domain and
-# the others in the core. Every chain ends in the core.
+# Each scan input is timed against the clock and edge of the flop that heads
+# its chain: chains 0 to 3 begin in lane 0 to 3, chain 7 in the bus domain
+# and the others in the core. Falling-edge flops always lead a chain, so the
+# lane chains start on a falling-edge capture flop and their inputs are given
+# against the falling edge. Against the rising edge they would get half a
+# lane period, less than the wire from the west edge to lane 3 takes.
+# Every chain ends in the core.
 set chain_clocks {fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3 core_clk core_clk core_clk hclk}
+set chain_edges {fall fall fall fall rise rise rise rise}
 for {set chain 0} {$chain < 8} {incr chain} {
   set chain_clock [lindex $chain_clocks $chain]
   set chain_period [get_property [get_clocks $chain_clock] period]
   set chain_outside [at_mean_arrival $chain_clock]
+  if {[lindex $chain_edges $chain] eq "fall"} {
+    lappend chain_outside -clock_fall
+  }
   set scan_input [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$chain_outside -max [expr {0.40 * $chain_period}] $scan_input
   set_input_delay {*}$chain_outside -min 0.0 $scan_input

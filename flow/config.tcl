@@ -61,4 +61,9 @@ set scan_strip_width 12.0
 set routing_layers_signal M2-M7
 set routing_layers_clock M4-M7
 set place_density 0.62
+# Setup repair aims 60 ps past zero at placement (ps), which leaves room for
+# the clock tree and the routed wires. Repair may swap cells to SLVT only up
+# to the specification's share of the cells.
+set setup_margin 60.0
+set slvt_share_limit 35.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DLL* DHL*}

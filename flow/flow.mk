@@ -6,7 +6,7 @@ FLOW_COMMON := flow/config.tcl flow/setup.tcl flow/util.tcl
 LAYOUT_ENV = THREADS=$(THREADS) BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC_FUNC)
 PICTURE_STAGE ?= place
 
-.PHONY: floorplan pdn place check-floorplan picture
+.PHONY: floorplan pdn place check-floorplan picture flow-selftest
 
 floorplan: $(PNR_DIR)/floorplan.odb
 pdn: $(PNR_DIR)/pdn.odb
@@ -20,10 +20,10 @@ $(PNR_DIR)/floorplan.sha256: $(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/scan
 $(PNR_DIR)/pdn.sha256: $(PNR_DIR)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON) FORCE
 	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
 
-$(PNR_DIR)/place_scan.sha256: $(PNR_DIR)/pdn.odb flow/place_scan.tcl flow/scan.tcl $(FLOW_COMMON) FORCE
+$(PNR_DIR)/place_scan.sha256: $(PNR_DIR)/pdn.odb flow/place_scan.tcl flow/scan.tcl flow/checks.tcl $(FLOW_COMMON) FORCE
 	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
 
-$(PNR_DIR)/place.sha256: $(PNR_DIR)/place_scan.odb flow/place.tcl $(FLOW_COMMON) FORCE
+$(PNR_DIR)/place.sha256: $(PNR_DIR)/place_scan.odb flow/place.tcl flow/checks.tcl $(FLOW_COMMON) FORCE
 	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
 
 $(PNR_DIR)/%.odb: $(PNR_DIR)/%.sha256
@@ -37,6 +37,43 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/place.odb
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACED_DEF) $(PNR_DIR)/place_scan.odb
 	CHECK_DEF=$(PLACED_DEF) START_DEF=$(PNR_DIR)/place_scan.def $(PNR) scripts/check_floorplan.tcl
+
+# Flow checks against broken copies of the placed design
+# Each fault must stop the checks with its own message, and the clean design
+# must pass them. The faults of the constraints are broken copies of the SDC.
+SELFTEST_DIR := $(BUILD)/flow_selftest
+SELFTEST_FAULTS := clean unmatched unconstrained macro supply
+SELFTEST_MESSAGE_clean := flow checks: constraints, endpoints
+SELFTEST_MESSAGE_unmatched := warnings while reading
+SELFTEST_MESSAGE_unconstrained := unconstrained endpoints
+SELFTEST_MESSAGE_macro := macro faults
+SELFTEST_MESSAGE_supply := supply pins not connected
+
+flow-selftest: $(SELFTEST_FAULTS:%=$(SELFTEST_DIR)/%.result)
+
+$(SELFTEST_DIR)/%.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# A reset synchronizer renamed, and the down-converter's output delays dropped
+$(SELFTEST_DIR)/unmatched.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed 's/u_core_rst_sync\.stage\*_q\*/u_core_rst_sync.missing*/' $< > $@
+	! cmp -s $< $@
+
+$(SELFTEST_DIR)/unconstrained.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	sed '/ \$$ddc_outputs$$/d' $< > $@
+	! cmp -s $< $@
+
+$(SELFTEST_DIR)/%.result: $(SELFTEST_DIR)/%.sdc $(PNR_DIR)/place.odb flow/checks.tcl flow/checks_selftest.tcl FORCE
+	@rm -f $@
+	@FAULT=$* $(LAYOUT_ENV) SDC=$< $(PNR) flow/checks_selftest.tcl > $(@D)/$*.log 2>&1; \
+	  status=$$?; \
+	  if [ $* = clean ]; then test $$status -eq 0; else test $$status -ne 0; fi \
+	    && grep -q "$(SELFTEST_MESSAGE_$*)" $(@D)/$*.log \
+	    || { echo "flow self-test $*: exit $$status, expected '$(SELFTEST_MESSAGE_$*)'"; tail -5 $(@D)/$*.log; exit 1; }
+	@grep -m 1 "$(SELFTEST_MESSAGE_$*)" $(@D)/$*.log | sed 's/^/flow self-test $*: /' | tee $@
 
 picture: $(PNR_DIR)/$(PICTURE_STAGE).png
 

@@ -12,4 +12,10 @@ global_placement -density $place_density
 
 stitch_scan_chains $block $pnr_dir/scan_chains.txt
 
+# The lockup latches are new since the power grid
+global_connect
+
+set cells_legalized 0
+source flow/checks.tcl
+
 save_stage place_scan

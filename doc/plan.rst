@@ -179,8 +179,10 @@ output is the input times 16.
 
 Each correction is sampled once per sample, where it is first used (the delay at
 the start of the Horner stages, gain and offset at the start of the trim), and
-travels with the sample. A change of a correction reaches the port within 14
-cycles; samples in flight may still carry the old value.
+travels with the sample. The correction path keeps a register copy of every
+correction beside those stages, so a new value is used one cycle after it is
+written. A change of a correction reaches the port within 14 cycles; samples in
+flight may still carry the old value.
 
 Coefficients
 ~~~~~~~~~~~~

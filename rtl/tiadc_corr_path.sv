@@ -4,7 +4,8 @@
 // lanes pass through the branch FIRs and the Horner stages. Lane 0 is the
 // timing reference, so it is only scaled by 16 and delayed to match. Every
 // lane is then trimmed, and the output register clears the data of frames
-// that are not valid. Only the valid pipeline is reset.
+// that are not valid. The corrections pass a register of their own here
+// before they are used. Only the valid pipeline is reset.
 module tiadc_corr_path
   import tiadc_pkg::*;
 (
@@ -48,6 +49,20 @@ module tiadc_corr_path
     end
   end
 
+  // Corrections
+  // The copies beside the Horner and trim stages keep the wires from the
+  // correction registers out of the first multiply. A new value reaches the
+  // port one cycle later for that.
+  logic [3:1][DELAY_W-1:0]  delay_q;
+  logic [3:0][GAIN_W-1:0]   gain_q;
+  logic [3:0][OFFSET_W-1:0] offset_q;
+
+  always_ff @(posedge clk) begin
+    delay_q <= delay[3:1];
+    gain_q <= gain;
+    offset_q <= offset;
+  end
+
   tiadc_window #(
     .TAPS (FIR_TAPS)
   ) u_window (
@@ -82,7 +97,7 @@ module tiadc_corr_path
     tiadc_farrow_horner u_horner (
       .clk   (clk),
       .v     (branch),
-      .delay (delay[k]),
+      .delay (delay_q[k]),
       .y     (interpolated[k])
     );
   end
@@ -92,15 +107,21 @@ module tiadc_corr_path
     tiadc_trim u_trim (
       .clk    (clk),
       .y      (interpolated[k]),
-      .gain   (gain[k]),
-      .offset (offset[k]),
+      .gain   (gain_q[k]),
+      .offset (offset_q[k]),
       .out    (trimmed[k])
     );
   end
 
   // Output register
+  // It is cleared by the reset too, because valid_q is cleared in the same
+  // edge and the data must fall with ddc_valid.
   always_ff @(posedge clk) begin
-    ddc_data <= valid_q[LATENCY-2] ? trimmed : '0;
+    if (!rst_n) begin
+      ddc_data <= '0;
+    end else begin
+      ddc_data <= valid_q[LATENCY-2] ? trimmed : '0;
+    end
   end
 
   assign ddc_valid = valid_q[LATENCY-1];

@@ -93,11 +93,31 @@
   ],
   "bench": {
     "top": "tiadc_tb",
-    "files": [],
+    "files": [
+      "tb/tiadc_tb_pkg.sv",
+      "tb/tiadc_converter_model.sv",
+      "tb/tiadc_output_checker.sv",
+      "tb/tiadc_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases/corr_vectors.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=align",
+      "+test=lane_reset",
+      "+test=core_reset",
+      "+test=bus_reset",
+      "+test=fifo",
+      "+test=estimator",
+      "+test=estimator_100mhz",
+      "+test=registers",
+      "+test=statistics",
+      "+test=limits",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/tiadc_model.py",

@@ -219,7 +219,8 @@ The limit is 18 cycles, so two cycles are left for stages that placed timing
 shows to be too long. ``ddc_data`` is 0 in every cycle in which ``ddc_valid`` is
 low. A frame is sent only if the frames before and after it are aligned too,
 because its taps reach into both, so the first and the last frame of every
-aligned run are dropped.
+aligned run are dropped. After marker alignment the first frame of the run
+holds the marker, so the first frame sent is the one that follows it.
 
 Snapshot buffer
 ~~~~~~~~~~~~~~~

@@ -27,6 +27,10 @@ set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 1.08
+# The statistics macros stand apart by one macro grid step: abutted, the
+# upper one's lowest M4 pin lies 48 nm from the lower one's M4 obstruction,
+# which the router cannot clear.
+set stats_gap 2.16
 set north_strip 4.32
 set south_band_min 8.0
 set hold_buffers_per_input 5

@@ -71,7 +71,7 @@ puts [format "bank channel: %d inputs, %d outputs a macro; %.1f um for cells, %.
 # in the middle of the die, with their pins facing east to the estimator.
 proc macro_layout {core_box} {
   global snapshot_macros stats_macros macro_width macro_height stats_height
-  global channel_width macro_grid_x macro_grid_y north_strip
+  global channel_width macro_grid_x macro_grid_y north_strip stats_gap
   lassign $core_box x0 y0 x1 y1
   set top [snap_down [expr {$y1 - $north_strip - $macro_height}] $macro_grid_y]
   set bottom [expr {$top - [snap_up $macro_height $macro_grid_y]}]
@@ -92,10 +92,10 @@ proc macro_layout {core_box} {
     }
   }
   set x [snap_up [expr {[lindex $columns 3] + $macro_width}] $macro_grid_x]
-  set y [snap_down [expr {($bottom + $top + $macro_height) / 2 - $stats_height}] $macro_grid_y]
+  set y [snap_down [expr {($bottom + $top + $macro_height) / 2 - $stats_height - $stats_gap / 2}] $macro_grid_y]
   foreach inst $stats_macros {
     lappend layout [list $inst $x $y MY]
-    set y [expr {$y + [snap_up $stats_height $macro_grid_y]}]
+    set y [expr {$y + [snap_up $stats_height $macro_grid_y] + $stats_gap}]
   }
   return $layout
 }

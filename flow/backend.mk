@@ -1,0 +1,95 @@
+# Layout from the placed design to GDS, included by the top Makefile
+
+BACKEND_DIR := $(BUILD)/backend
+FINAL_DIR := $(BUILD)/final
+FINAL_DEF := $(FINAL_DIR)/$(TOP).def
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+FINAL_SPEF := $(FINAL_DIR)/$(TOP).spef
+FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
+BACKEND_COMMON := $(SDC_FUNC) $(SDC_SHIFT) flow/config.tcl flow/setup.tcl flow/util.tcl
+
+.PHONY: cts route final gds targets lane-spread clock-tree slvt-share utilization backend-selftest
+
+cts: $(BACKEND_DIR)/cts.odb
+route: $(BACKEND_DIR)/route.odb
+final: $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF)
+gds: $(FINAL_GDS)
+
+# Stages
+# The same content stamps as the stages through placement: each stage runs
+# again only when its inputs or its command change, and starts from the
+# database of the one before.
+BACKEND_SCRIPT_cts := flow/cts.tcl
+BACKEND_SCRIPT_route := flow/route.tcl
+BACKEND_SCRIPT_final := flow/finish.tcl
+
+$(BACKEND_DIR)/cts.sha256: $(PNR_DIR)/place.odb flow/cts.tcl $(BACKEND_COMMON) FORCE
+	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
+
+$(BACKEND_DIR)/route.sha256: $(BACKEND_DIR)/cts.odb flow/route.tcl $(BACKEND_COMMON) FORCE
+	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
+
+$(BACKEND_DIR)/final.sha256: $(BACKEND_DIR)/route.odb flow/finish.tcl $(BACKEND_COMMON) FORCE
+	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
+
+$(BACKEND_DIR)/%.odb: $(BACKEND_DIR)/%.sha256
+	$(LAYOUT_ENV) $(PNR) $(BACKEND_SCRIPT_$*) > $(BACKEND_DIR)/$*.log 2>&1 \
+	  || { tail -20 $(BACKEND_DIR)/$*.log; exit 1; }
+	@grep -h "^after \|^global route\|^detailed route\|^final\|^antenna\|^router\|^macro clock" $(BACKEND_DIR)/$*.log || true
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(BACKEND_DIR)/final.odb
+	@test -s $@
+
+# KLayout streams the DEF and merges the cell layouts
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd gds_file=$@ > $(BACKEND_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(BACKEND_DIR)/gds.log; exit 1; }
+
+# Targets of the specification on the routed design
+# Each script prints a PASS or FAIL line for every figure and exits nonzero
+# on a miss or when it cannot measure.
+TARGET_ENV = $(LAYOUT_ENV) CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) CHECK_NETLIST=$(FINAL_NETLIST)
+
+define run_target
+	@$(TARGET_ENV) $(PNR) scripts/$(1).tcl > $(BACKEND_DIR)/$(1).log 2>&1; \
+	  status=$$?; grep -h "^PASS\|^FAIL\|^INFO\|^Error" $(BACKEND_DIR)/$(1).log; exit $$status
+endef
+
+targets: lane-spread clock-tree slvt-share utilization
+
+lane-spread: $(FINAL_DEF) $(FINAL_SPEF)
+	$(call run_target,lane_spread)
+
+clock-tree: $(FINAL_DEF) $(FINAL_SPEF)
+	$(call run_target,clock_tree)
+
+slvt-share: $(FINAL_NETLIST)
+	$(call run_target,slvt_share)
+
+utilization: $(FINAL_DEF)
+	$(call run_target,utilization)
+
+# The target scripts against bad inputs
+# Each must fail with a FAIL line: the placed design has no clock trees, the
+# routed one no fill, and the netlist copy has every RVT cell turned SLVT.
+SELFTEST_BACKEND := $(BACKEND_DIR)/selftest
+SELFTEST_CASES := lane_spread clock_tree slvt_share utilization
+SELFTEST_INPUT_lane_spread := CHECK_DEF=$(PLACED_DEF) CHECK_SPEF=
+SELFTEST_INPUT_clock_tree := CHECK_DEF=$(PLACED_DEF) CHECK_SPEF=
+SELFTEST_INPUT_slvt_share := CHECK_NETLIST=$(SELFTEST_BACKEND)/all_slvt.v
+SELFTEST_INPUT_utilization := CHECK_DEF=$(BACKEND_DIR)/route.def
+
+backend-selftest: $(SELFTEST_CASES:%=$(SELFTEST_BACKEND)/%.result)
+
+$(SELFTEST_BACKEND)/all_slvt.v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $< > $@
+	! cmp -s $< $@
+
+$(SELFTEST_BACKEND)/%.result: scripts/%.tcl $(PLACED_DEF) $(BACKEND_DIR)/route.odb $(SELFTEST_BACKEND)/all_slvt.v FORCE
+	@rm -f $@
+	@$(LAYOUT_ENV) $(SELFTEST_INPUT_$*) $(PNR) $< > $(@D)/$*.log 2>&1; \
+	  status=$$?; \
+	  test $$status -ne 0 && grep -q "^FAIL" $(@D)/$*.log \
+	    || { echo "target self-test $*: exit $$status, expected a FAIL line"; tail -5 $(@D)/$*.log; exit 1; }
+	@grep -m 1 "^FAIL" $(@D)/$*.log | sed 's/^/target self-test $*: /' | tee $@

@@ -1,0 +1,178 @@
+# Clock trees, port budgets on the built trees, timing repair
+
+source flow/setup.tcl
+source flow/util.tcl
+set backend_dir $build_dir/backend
+set shift_sdc_file constraints/${design}_shift.sdc
+read_db $pnr_dir/place.odb
+set_mode func
+read_sdc $sdc_file
+read_wire_values
+set block [ord::get_db_block]
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers_signal -clock $routing_layers_clock
+
+# Input buffers
+# Sign-off wants a buffer between every switching input and its logic. The
+# lane inputs get one each as well, which shifts all 26 bits of a lane alike.
+buffer_ports -inputs
+
+# Scan enable tree
+# Both modes hold scan_en and test_mode constant, so the repairs would leave
+# their nets alone, while sign-off still holds their slew to the library's
+# limit. They are repaired here with the case analysis lifted.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+
+# SRAM clock pins off the tree
+# The tree builder would give the macros a tree of their own and clock them
+# well before their flops. Their clock pins are taken off now and hung on the
+# register tree of their own clock gate once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend macro_clocks [list $inst [[$pin getNet] getName]]
+    $pin disconnect
+  }
+}
+
+# Trees
+# Strong LVT buffers and M5 wire values keep the core_clk tree, from the east
+# pin to the snapshot bank at the west edge, under the insertion limit. The
+# skew bound leaves part of the 80 ps for routing. It also holds each lane's
+# tree, whose 26 capture flops take their data straight from the pins, well
+# inside the 50 ps lane spread.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set tree_skew 40.0
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $tree_skew -no_inverters
+
+# Nets of a gated clock's tree that drive registers, found through the buffers
+proc leaf_nets {net} {
+  set leaves {}
+  set drives_registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend leaves {*}[leaf_nets [[$inst findITerm Y] getNet]]
+    } else {
+      set drives_registers 1
+    }
+  }
+  if {$drives_registers} {
+    lappend leaves $net
+  }
+  return $leaves
+}
+
+# SRAM clock pins onto their gate's tree
+# Each macro joins the leaf net whose nearest register lies closest to its
+# clock pin, which adds the least wire, and that leaf's driver takes the
+# strongest tree buffer, because the macro pin and its wire would otherwise
+# push the slew at the leaf's registers over the limit.
+foreach entry $macro_clocks {
+  lassign $entry inst gated_net_name
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best {}
+  set best_distance {}
+  foreach leaf [leaf_nets [$block findNet $gated_net_name]] {
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  $pin connect $best
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] swapMaster [find_master $clock_root_buffer]
+    }
+  }
+  puts [format "macro clock: %s on %s, %.1f um from its nearest register" [$inst getName] [$best getName] [microns $best_distance]]
+}
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Timing modes
+# Sign-off also times scan shift, where one clock drives all six trees and
+# the short lane and bus trees meet the core tree on every crossing. Both
+# modes are loaded, so that every repair serves both.
+set_mode shift
+foreach {scene tag} {shift_slow _SS_ shift_fast _FF_} {
+  set files {}
+  foreach library [get_libs *] {
+    set file [get_property $library filename]
+    if {[string match *$tag* $file] || [string match *fakeram* $file]} {
+      lappend files $file
+    }
+  }
+  define_scene $scene -mode shift -liberty $files
+}
+read_sdc $shift_sdc_file
+set_propagated_clock [all_clocks]
+set_mode func
+
+# Hold margin at the SRAM inputs
+# The macros ask 50 ps of hold from a typical-only view, and their inputs are
+# the ends that sign-off's extraction moves most. Repair keeps 15 ps more in
+# hand there, in this flow only, as extra hold uncertainty on their clock pins.
+set sram_hold_margin 15.0
+set_clock_uncertainty -hold [expr {8.0 + $sram_hold_margin}] [get_pins *u_ram/clk]
+
+proc worst_slack_at {corner side} {
+  set slacks [lmap path [find_timing_paths -path_delay $side -corner $corner] {get_property $path slack}]
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+proc report_slacks {stage} {
+  foreach corner {slow fast shift_slow shift_fast} {
+    puts [format "%s, %s: worst setup %.1f ps, worst hold %.1f ps" $stage $corner \
+      [worst_slack_at $corner max] [worst_slack_at $corner min]]
+  }
+}
+
+# Timing repair, both modes at both corners
+set setup_margin 20.0
+set hold_margin 5.0
+estimate_parasitics -placement
+report_slacks "after the tree"
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+report_slacks "after repair"
+
+# Reports
+set report_dir $backend_dir/reports
+file mkdir $report_dir
+report_clock_latency -digits 1 > $report_dir/cts_latency.rpt
+report_clock_skew -digits 1 > $report_dir/cts_skew.rpt
+report_checks -path_delay max -group_path_count 1 -corner slow -format end > $report_dir/cts_setup.rpt
+report_checks -path_delay min -group_path_count 1 -corner fast -format end > $report_dir/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/cts_electrical.rpt
+
+write_db $backend_dir/cts.odb
+write_def $backend_dir/cts.def

@@ -40,7 +40,10 @@ EQ_ROOT = $(realpath $(BUILD))/eqcheck
 EQ_CLOCKS = $(CLOCK_PORTS:%=--clock %)
 EQ_LIBS = $(addprefix --lib ,$(STD_LIBERTY_SS) $(MACRO_LIBERTY_TYP))
 
-$(BUILD)/eqcheck/synth/passed: $(NETLIST)
+EQUIV_SYNTH_STAMP := $(BUILD)/eqcheck/synth/passed
+EQUIV_PLACE_STAMP := $(BUILD)/eqcheck/place/passed
+
+$(EQUIV_SYNTH_STAMP): $(NETLIST)
 	@echo "eqcheck: $(EQ_ROOT)/synth, log in eqcheck.log there"
 	@rm -rf $(EQ_ROOT)/synth
 	@mkdir -p $(EQ_ROOT)/synth/in
@@ -56,7 +59,7 @@ $(BUILD)/eqcheck/synth/passed: $(NETLIST)
 # The placed netlist is proved against the synthesized one, which the target
 # above proves against the RTL. It has scan: the enable is held off, and the
 # chain outputs, which the RTL ties low, are taken off both netlists.
-$(BUILD)/eqcheck/place/passed: $(PLACED_NETLIST) $(NETLIST)
+$(EQUIV_PLACE_STAMP): $(PLACED_NETLIST) $(NETLIST)
 	@echo "eqcheck: $(EQ_ROOT)/place, log in eqcheck.log there"
 	@rm -rf $(EQ_ROOT)/place
 	@mkdir -p $(EQ_ROOT)/place/in

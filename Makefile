@@ -33,13 +33,9 @@ PLACED_NETLIST := $(BUILD)/place/$(TOP)_placed.v
 PLACED_DEF := $(BUILD)/place/$(TOP)_placed.def
 
 .DELETE_ON_ERROR:
-.PHONY: synth eqcheck eqcheck-place early early-place fir-sweep signoff-ci model-check ci FORCE
+.PHONY: synth equivalence equivalence-place early early-place fir-sweep signoff-ci model-check ci FORCE
 
 synth: $(NETLIST)
-
-eqcheck: $(BUILD)/eqcheck/synth/passed
-
-eqcheck-place: $(BUILD)/eqcheck/place/passed
 
 # Constraints and taps before routing
 early: $(NETLIST)
@@ -78,6 +74,12 @@ include flow/flow.mk
 include flow/backend.mk
 include tests/tests.mk
 include tests/scan.mk
+
+# Equivalence of the synthesized netlist with the RTL, and of the placed one
+# with the synthesized one
+equivalence: $(EQUIV_SYNTH_STAMP)
+
+equivalence-place: $(EQUIV_PLACE_STAMP)
 
 # Reference model and generated files
 model-check:

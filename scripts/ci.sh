@@ -34,10 +34,10 @@ run_step xcheck-selftest make xcheck-selftest
 
 # Flow through placement
 run_step synthesis make synth THREADS=$threads
-run_step equivalence-synth make eqcheck THREADS=$threads
+run_step equivalence-synth make equivalence THREADS=$threads
 run_step place make place THREADS=$threads
 run_step floorplan-targets make check-floorplan THREADS=$threads
-run_step equivalence-place make eqcheck-place THREADS=$threads
+run_step equivalence-place make equivalence-place THREADS=$threads
 run_step signoff-early make early-place THREADS=$threads
 
 if [ ${#failures[@]} -gt 0 ]; then

@@ -72,6 +72,7 @@ $(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
 include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include tests/tests.mk
 include tests/scan.mk
 

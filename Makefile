@@ -33,7 +33,7 @@ PLACED_NETLIST := $(BUILD)/place/$(TOP)_placed.v
 PLACED_DEF := $(BUILD)/place/$(TOP)_placed.def
 
 .DELETE_ON_ERROR:
-.PHONY: synth equivalence equivalence-place early early-place fir-sweep signoff-ci model-check ci FORCE
+.PHONY: signoff synth equivalence equivalence-place early early-place fir-sweep signoff-ci model-check ci FORCE
 
 synth: $(NETLIST)
 
@@ -89,7 +89,7 @@ model-check:
 	python3 model/make_vectors.py --check
 
 # Sign-off checks that need only the sources
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci
@@ -97,3 +97,10 @@ signoff-ci:
 # Continuous integration: every step runs, and the last line counts them
 ci:
 	@THREADS=$(THREADS) scripts/ci.sh
+
+# Whole sign-off of the routed design, with the project's own target checks
+SIGNOFF_ARGS ?=
+
+signoff: gds handoff targets check-floorplan latency xcheck
+	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) THREADS=$(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)

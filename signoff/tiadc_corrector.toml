@@ -41,6 +41,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, open while the launching clock is low"
 
+# AHB-Lite inputs that the slave has no use for
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "htrans[0] only tells a sequential transfer from a non-sequential one, which the slave handles alike, and no register has bits 31 to 28"
+
 # Crossings, scan shift
 # In shift every register runs on the scan clock and test_mode passes the
 # reset ports straight to the registers.

@@ -76,8 +76,7 @@ include flow/handoff.mk
 include tests/tests.mk
 include tests/scan.mk
 
-# Equivalence of the synthesized netlist with the RTL, and of the placed one
-# with the synthesized one
+# Equivalence of the synthesized and the placed netlist with the RTL
 equivalence: $(EQUIV_SYNTH_STAMP)
 
 equivalence-place: $(EQUIV_PLACE_STAMP)

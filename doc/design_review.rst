@@ -27,34 +27,34 @@ First review
      - Closed loop: the estimator passes every snapshot word through its own
        Farrow lane and trim with the corrections in force; a step rests only on
        blocks measured at the settings in force.
-     - model ``settle.py``; bench ``test=estimator``
+     - model ``settle.py``; bench ``test=estimator`` and ``test=statistics``
    * - R2
      - A 1% gain mismatch between lanes 0 and 2 reads as skew of lane 1; lane
        3's product had one term fewer than the others.
      - high
      - Closed loop, lane 0 as the reference for gain and delay, all four
        products over the same 2,045 words.
-     - model ``settle.py``; bench ``test=estimator``
+     - model ``settle.py``; bench ``test=estimator_100mhz``
    * - R3
      - A master copy of a correction in the register block overwrites the
        estimator's value on a resend of settings.
      - medium
      - Corrections are core-owned; a bus write wins over a step in the same
        cycle and the estimator goes on from it; the bus reads live values.
-     - bench ``test=bus``
+     - bench ``test=estimator`` and ``test=registers``
    * - R4
      - A snapshot dump or a 38-bit total read in two halves tears across a
        refill or an update.
      - medium
      - ``snap_hold`` stops new snapshots; a 64-bit holding register is loaded
        by the low-half read.
-     - bench ``test=bus``
+     - bench ``test=registers``
    * - R5
      - The second half of an entry leaves the serializer a cycle later, so its
        latency is 16, not 15.
      - low
      - The latency table shows 16 as the worst case.
-     - latency simulation
+     - latency simulation (``make latency``), 15 and 16 cycles on every lane
    * - R6
      - A lane reset at write pointer 15 looks like one more write to the core,
        which then reads a stale entry; a core reset alone has the mirror fault.
@@ -69,45 +69,48 @@ First review
      - high
      - A valid bit for each slot, cleared by the core reset and after each
        step.
-     - bench ``test=core_reset``, ``test=estimator``
+     - bench ``test=statistics`` (totals over three blocks after a core
+       reset); slot replacement after 16 blocks and a four-state run of the
+       estimator are not run yet
    * - R8
      - A reset synchronizer on ``hresetn`` loses a transfer in the first cycle
        after release; a marker in the first edges after a lane reset is lost.
      - high
      - ``hresetn`` is a synchronous reset; the marker must come on the fourth
        rising edge after a lane reset or later.
-     - bench ``test=bus_reset``, ``test=lane_reset``
+     - bench ``test=bus_reset`` and ``test=align``
    * - R9
      - After a core reset alone no marker comes, so the output stays dead.
      - medium-high
      - Each entry carries a count since the marker; after a core reset the core
        aligns from the counts.
-     - bench ``test=core_reset``
+     - bench ``test=core_reset`` and ``test=fifo``
    * - R10
      - A core reset during a bus write lets the core carry it out while the bus
        answers ERROR; a stopped core_clk hangs the bus.
      - medium
      - Four-phase handshake; ERROR only once the core reset is seen or after a
        timeout, with the request held after a timeout (see S5).
-     - bench ``test=timeout``
+     - bench ``test=core_reset`` (reset pulses across the access, core_clk
+       stopped) and ``test=bus_reset``
    * - R11
      - Sizing the outline from the area before the scan swap starts placement
        near 61%.
      - high
      - Starting utilization is measured after the scan swap, taps included,
        over the core less macros and halos.
-     - CI floorplan check on the placed design
+     - CI floorplan check on the placed design (55.65% in run 05)
    * - R12
      - ``set_max_delay -datapath_only`` is refused by the timer.
      - medium
      - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
-     - sign-off ``--early`` in CI
+     - sign-off ``--early`` in CI, and the whole sign-off runs 05 and 06
    * - R13
      - The IR run adds the macro powers to what Liberty gives, up to about
        60 mW against 11.5 mW.
      - medium
      - Kept as a bound; each macro's figure is read from the IR run.
-     - whole sign-off run (not yet made)
+     - whole sign-off runs 05 and 06 (``ir`` passed)
 
 Second review
 -------------
@@ -136,7 +139,7 @@ Second review
      - high
      - After a FIFO overflow or underflow alignment needs new markers; the
        interface asks for a lane reset after a stopped forwarded clock.
-     - bench ``test=fifo_error``
+     - bench ``test=fifo``
    * - S3
      - While a lane is not aligned the estimator keeps stepping from a dead or
        misaligned lane and drives the corrections to their limits.
@@ -152,7 +155,8 @@ Second review
      - Falling-edge flops stand at the head of their chains, one lane per
        chain, so no chain passes from a rising-edge to a falling-edge flop; the
        scan script checks the order.
-     - CI floorplan and scan check
+     - CI floorplan and scan check, and the scan shift simulation on the
+       final netlist
    * - S5
      - A bus timeout while the request sits in the core's synchronizer lets
        the core carry out the write after the ERROR, or a mixture of two
@@ -162,4 +166,5 @@ Second review
        the core answers or either side resets, and other core accesses get
        ERROR meanwhile. The interface states that a timed-out access may still
        take effect.
-     - bench ``test=timeout``
+     - bench ``test=core_reset`` (core_clk stopped during a write, a second
+       access while it is pending, the held write after the restart)

@@ -106,8 +106,22 @@ lengths and inversions of a build are in its scan report
 Hand-off views
 --------------
 
-The hand-off set is the block's GDS with the SRAM views merged, an abstract
-LEF, Liberty timing models at SS and FF, the netlist, the SPEF of each corner
-and the constraints of both modes. At present the build goes through
-placement: it gives the synthesized and placed netlists, the placed DEF and
-the constraints. The routed views come with the first full layout pass.
+``make handoff`` writes the hand-off set to ``build/handoff/``: the GDS with
+the standard cells merged (the SRAMs are the kit's abstracts and have no
+layout of their own), an abstract LEF, Liberty timing models at SS and FF, the
+final netlist, the SPEF and the SDC of both modes. Each Liberty model is
+written in a session with only its own corner loaded, from a copy of the
+functional SDC without the driving cells. A check holds the views to each
+other (pins, directions, die size). ASAP7 has one set of extraction rules, so
+one SPEF serves both corners.
+
+Some things the chip top must take over:
+
+* The abstract LEF blocks M1 to M7 over the whole die, so the top routes over
+  the block on M8 and M9 only.
+* The timing models leave out the exceptions that use ``-to`` or
+  ``-through``, so the resets' false paths and bounds must be repeated in the
+  top's SDC.
+* At FF without a driving cell, ``scan_in[5]`` misses hold by 0.6 ps in the
+  model; with the BUFx4 driver of the constraints it meets it by 7.5 ps.
+* Both SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``.

@@ -496,6 +496,25 @@ north pins' buffers and at least 8 um below for the lane capture band. The
 figures of each run are in the run records, and the outline is fixed at RTL
 freeze.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 32fe4ef ("Correction path: local correction
+registers, output cleared in reset"), the RTL that the first whole sign-off
+runs were made on. From there on an RTL change needs a reason from a report, a
+review or a failing test, written in its commit. The outline that the 56%
+starting utilization gives on that RTL is fixed with it:
+
+============  ==================  ==============
+Outline       Size                Area
+============  ==================  ==============
+core          205.74 x 102.87 um  21,164.5 um2
+die           210.06 x 105.03 um  22,062.6 um2
+============  ==================  ==============
+
+The die adds 1.08 um (four rows) at the long edges and 2.16 um at the short
+ones, so it stays 2:1 with the core.
+
 Power grid
 ~~~~~~~~~~
 

@@ -15,9 +15,9 @@ set threshold_flavors {R L SL}
 set macro_masters {fakeram_256x64 fakeram7_128x64}
 
 # Floorplan
-# Core width and height in um once the outline is frozen; while empty, the
-# outline is sized from the netlist.
-set core_size {}
+# Core width and height in um, frozen with the RTL. Empty, the outline is
+# sized from the netlist at the start utilization, which gave these figures.
+set core_size {205.74 102.87}
 set start_utilization 0.56
 set core_aspect 2.0
 # Die margins of 1.08 um (four rows) at the long edges and 2.16 um at the

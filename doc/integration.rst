@@ -5,7 +5,8 @@ Integration notes
 chip places one copy beside each 4.9152 GS/s converter, between the converter's
 lane outputs to the south and the digital down-converter, which abuts the north
 edge. This page lists what the chip must provide and what it gets. The ports
-and registers are specified in ``doc/interface.rst``.
+and registers are specified in the interface description, "tiadc_corrector
+interface".
 
 Clocks
 ------

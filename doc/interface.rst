@@ -3,7 +3,8 @@ tiadc_corrector interface
 
 This is what is seen at the ports and registers of ``tiadc_corrector``, in
 enough detail to verify the block from. The arithmetic of the correction path
-and the estimator is given in the specification (``doc/plan.rst``).
+and the estimator is given in the specification, "tiadc_corrector
+specification".
 
 Ports
 -----

@@ -9,8 +9,8 @@ A background estimator measures the remaining mismatch from snapshots of the raw
 samples and steps the corrections. The block is built flat in ASAP7 as one level
 with ten SRAM macros and is signed off at SS (0.63 V, 100 C) and FF (0.77 V, 0 C).
 
-What is seen at the ports and registers is given in the interface description
-(``doc/interface.rst``). This document gives the structure, the arithmetic, the
+What is seen at the ports and registers is given in the interface description,
+"tiadc_corrector interface". This document gives the structure, the arithmetic, the
 clocking and the physical plan.
 
 Units

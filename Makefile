@@ -88,7 +88,7 @@ model-check:
 	python3 model/make_vectors.py --check
 
 # Sign-off checks that need only the sources
-SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_CI_CHECKS) --out $(BUILD)/signoff_ci

@@ -544,6 +544,11 @@ path's setup uncertainty.
 (366.2 ps) against the mean clock arrival, because the down-converter abuts the
 block. The bus ports have 1.5 ns in and out against hclk.
 
+Before the RTL freeze, long paths were fixed in the RTL until placed timing at
+SS, with scan flops, clock gates, OCV and uncertainty in, came within about 5%
+of the period, a worst setup slack no worse than -41 ps. From the freeze on,
+the routed design must meet every path.
+
 The SRAM read path is the longest fixed path: clock to ``rd_out`` of the
 ``fakeram_256x64`` view, derated by 10%, leaves about 140 ps at SS to the read
 register, which therefore stands right at the macro output.

@@ -33,6 +33,8 @@ trim                       79.4    lane crossings             206.3
 ddc outputs                320.6   bus to core crossings      587.9
 =========================  ======  =========================  ======
 
-The placed design is within the 5% of the period that this milestone allows,
-with 79 ps to spare for the clock tree. Not run here: clock trees, routing,
+Before the RTL freeze the specification's trial target for placed timing was a
+worst setup slack at SS no worse than -41 ps, about 5% of the 813.8 ps period,
+with scan flops, clock gates, OCV and the uncertainties in. The placed design
+meets that with a positive slack, and 79 ps are left for the clock tree. Not run here: clock trees, routing,
 extraction and the whole sign-off.

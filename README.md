@@ -52,7 +52,7 @@ die of 210.06 x 105.03 um.
 
 The test command is `make ci`. It runs the reference model's tests, the
 sign-off checks that need only the sources (`lock`, `design`, `bench`,
-`mutants`), the latency and four-state simulations with their self-tests,
+`mutants`, `coverage`), the latency and four-state simulations with their self-tests,
 synthesis and its equivalence with the RTL, placement with its integrity
 checks, the floorplan and scan target check, equivalence of the placed netlist
 with the RTL, and the early sign-off of the placed design.

@@ -42,6 +42,7 @@ EQ_LIBS = $(addprefix --lib ,$(STD_LIBERTY_SS) $(MACRO_LIBERTY_TYP))
 
 EQUIV_SYNTH_STAMP := $(BUILD)/eqcheck/synth/passed
 EQUIV_PLACE_STAMP := $(BUILD)/eqcheck/place/passed
+EQUIV_FINAL_STAMP := $(BUILD)/eqcheck/final/passed
 
 $(EQUIV_SYNTH_STAMP): $(NETLIST)
 	@echo "eqcheck: $(EQ_ROOT)/synth, log in eqcheck.log there"
@@ -72,6 +73,23 @@ $(EQUIV_PLACE_STAMP): $(PLACED_NETLIST) $(NETLIST)
 	@cd $(EQ_ROOT)/place && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -20 eqcheck.log; exit 1; }
 	@grep -h "Verdict" $(EQ_ROOT)/place/eqcheck.log
+	@touch $@
+
+# The routed netlist is proved against the synthesized one in the same way,
+# with the clock tree, the hold buffers and the lockup latches in.
+$(EQUIV_FINAL_STAMP): $(FINAL_NETLIST) $(NETLIST)
+	@echo "eqcheck: $(EQ_ROOT)/final, log in eqcheck.log there"
+	@rm -rf $(EQ_ROOT)/final
+	@mkdir -p $(EQ_ROOT)/final/in
+	@cp $(SYNTH_DIR)/reference.v.boxes $(EQ_ROOT)/final/in/
+	@python3 tools/remove_output.py scan_out < $(NETLIST) > $(EQ_ROOT)/final/in/synthesized.v
+	@python3 tools/remove_output.py scan_out < $(FINAL_NETLIST) > $(EQ_ROOT)/final/in/routed.v
+	@python3 tools/eqcheck_job.py --top $(TOP) --golden in/synthesized.v --candidate in/routed.v \
+	  --boxes in/reference.v.boxes --gate-golden --constant scan_en=0 \
+	  $(EQ_CLOCKS) $(EQ_LIBS) --threads $(THREADS) > $(EQ_ROOT)/final/job.yaml
+	@cd $(EQ_ROOT)/final && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+	@grep -h "Verdict" $(EQ_ROOT)/final/eqcheck.log
 	@touch $@
 
 # Layout pictures, drawn by OpenROAD from a stage's DEF

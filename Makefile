@@ -33,7 +33,7 @@ PLACED_NETLIST := $(BUILD)/place/$(TOP)_placed.v
 PLACED_DEF := $(BUILD)/place/$(TOP)_placed.def
 
 .DELETE_ON_ERROR:
-.PHONY: signoff synth equivalence equivalence-place early early-place fir-sweep signoff-ci model-check ci FORCE
+.PHONY: signoff synth equivalence equivalence-place equivalence-final early early-place fir-sweep signoff-ci model-check ci FORCE
 
 synth: $(NETLIST)
 
@@ -69,17 +69,19 @@ $(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
 	$(call update_stamp,$(SYNTH) $(TOOL_VERSIONS))
 
-include tools/tools.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include tests/tests.mk
 include tests/scan.mk
+include tools/tools.mk
 
 # Equivalence of the synthesized and the placed netlist with the RTL
 equivalence: $(EQUIV_SYNTH_STAMP)
 
 equivalence-place: $(EQUIV_PLACE_STAMP)
+
+equivalence-final: $(EQUIV_FINAL_STAMP)
 
 # Reference model and generated files
 model-check:
@@ -100,6 +102,6 @@ ci:
 # Whole sign-off of the routed design, with the project's own target checks
 SIGNOFF_ARGS ?=
 
-signoff: gds handoff targets check-floorplan latency xcheck
+signoff: gds handoff targets check-floorplan latency xcheck equivalence equivalence-final
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) THREADS=$(THREADS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)

@@ -582,3 +582,45 @@ tiadc_clock_gate             integrated clock gate with scan enable
 tiadc_sram_snapshot          wrapper of fakeram_256x64
 tiadc_sram_stats             wrapper of fakeram7_128x64
 ===========================  ==================================================
+
+Equivalence
+-----------
+
+Equivalence is established in steps, from the RTL to the netlist that is
+handed over. Each step of the equivalence checker is a full proof whose
+certificate is checked independently, and only a clean verdict passes.
+
+=================================  ==========================  =====================================
+Step                               Run by                      Kind
+=================================  ==========================  =====================================
+RTL to synthesized netlist         ``make equivalence`` (CI)   full proof, registers matched freely
+synthesized to placed netlist      ``make equivalence-place``  full proof, ``scan_en`` held at 0
+                                   (CI)
+synthesized to routed netlist      ``make equivalence-final``  full proof, ``scan_en`` held at 0
+                                   (``make signoff``)
+synthesized to routed netlist      sign-off ``equiv``          full proof, ``scan_en`` held at 0
+RTL to synthesized netlist         sign-off ``rtl``            not a full proof (see below)
+=================================  ==========================  =====================================
+
+Sign-off's own ``rtl`` check proves every output, clock, reset and macro input,
+but leaves 2,017 of its 32,649 compare points, most of them in the branch FIRs'
+products, to 64 random runs of 20,000 cycles. The first step of the table
+proves those points, so the chain from the RTL to the routed netlist is closed
+by proofs.
+
+What these proofs do not cover:
+
+* the scan path. The steps after synthesis, where the scan flops stand, hold
+  ``scan_en`` at 0 and leave out ``scan_out``, which the RTL ties low. The chains are checked by the scan shift
+  simulation of the routed netlist through every chain.
+* the SRAM macros, which are compared at their pins only. Their behaviour
+  rests on the behavioural models of the two macros.
+* the state at power-up. Registers are matched freely, with the RTL taken to
+  start in any state, so the reset sequence itself is checked by the
+  testbench, by the four-state simulation and by the gate-level runs of
+  sign-off.
+* glitches on clocks and resets, and the clock-domain crossings. Those are
+  sign-off's ``crossings`` check and the testbench's.
+* an unknown value in the RTL, which the first step may take as either value.
+  The four-state simulation shows that no control output is unknown after
+  reset.

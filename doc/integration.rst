@@ -26,6 +26,30 @@ hclk        300 MHz     fabric clock, asynchronous to all others
 A stopped or glitched forwarded clock must be followed by a lane reset and a
 new marker from the converter, because the lane's entry count falls behind.
 
+The insertion delays below were measured by ``make handoff`` on the routed
+design of run 06, in one timing session a corner, with the extracted SPEF, the
+5% OCV derates and the BUFx4_ASAP7_75t_R driving cell of the constraints on
+each clock port (its own delay is included). The earliest figure is the early
+arrival at the first register clock pin, the latest the late arrival at the
+last one, and the mean is the average of early and late over the rising-edge
+flops. The port budgets count from the mean, so it is the figure that the top's
+tree has to allow for when it balances the down-converter against the block.
+
+==========  ===========  ===============================  ===============================
+Clock       Clock pins   SS: earliest, mean, latest (ps)  FF: earliest, mean, latest (ps)
+==========  ===========  ===============================  ===============================
+core_clk    9,048        204.5, 229.7, 281.2              124.0, 141.3, 174.2
+fwd_clk0    290          59.8, 71.7, 79.9                 35.3, 43.8, 48.8
+fwd_clk1    290          61.3, 72.3, 80.5                 37.2, 44.3, 49.6
+fwd_clk2    290          60.5, 71.3, 79.0                 36.6, 43.7, 48.4
+fwd_clk3    290          59.8, 71.0, 79.0                 35.6, 43.4, 48.3
+hclk        254          93.4, 104.8, 114.4               53.9, 61.6, 67.3
+==========  ===========  ===============================  ===============================
+
+The latest core_clk figure is that of an SRAM clock pin. In scan shift the same
+trees carry the scan clock, whose mean arrival over the trees together is
+209.9 ps at SS and 129.0 ps at FF.
+
 Resets and start-up
 -------------------
 
@@ -48,27 +72,33 @@ new marker. After a lane reset or a FIFO overflow or underflow it needs new
 markers on all four lanes, so the converter must be reset (or must resend its
 marker) and software sees ``EVENTS[0]`` and, when enabled, ``irq``.
 
+``core_rst_n`` and the lane resets are asynchronous and may be asserted at any
+time. ``hresetn`` is sampled by hclk and is timed like the other bus inputs.
+
 Pins
 ----
 
 The pin order below is the team's order for the abutting blocks. Pins are on
 M5 on the north and south edges, M4 on the east edge and M6 on the west edge.
+The hand-off set lists every pin with its direction, edge, layer and offset in
+``tiadc_corrector_pins.txt``, in the order of this table.
 
 ==========  ===================================================================
 Edge        Order
 ==========  ===================================================================
 south       per lane, west to east: ``lane{k}_rst_n``, ``lane{k}_data[0..5]``,
             ``fwd_clk{k}``, ``lane{k}_data[6..11]``, ``lane{k}_ovr``; lane 0 at
-            the west end, each group centred in its quarter of the edge
+            the west end, each group in its own quarter of the edge, near
+            its middle
 north       ``ddc_data[0]`` to ``ddc_data[63]`` from west to east, then
             ``ddc_valid``
 east        ``core_clk`` at the middle; above it, going north, ``core_rst_n``,
-            ``hclk``, ``hresetn``, ``hsel``, ``hready``, ``htrans``,
-            ``hwrite``, ``hsize``, ``haddr[0..15]``, ``hreadyout``, ``hresp``,
-            ``irq``, ``hrdata[0..15]``; below it, going south,
+            ``hclk``, ``hresetn``, ``hsel``, ``hready``, ``htrans[0..1]``,
+            ``hwrite``, ``hsize[0..2]``, ``haddr[0..15]``, ``hreadyout``,
+            ``hresp``, ``irq``, ``hrdata[0..15]``; below it, going south,
             ``hrdata[16..31]``, ``hwdata[0..31]``
-west        ``scan_en``, ``test_mode``, then ``scan_in[k]`` beside
-            ``scan_out[k]`` for chains 0 to 7
+west        from south to north ``scan_en``, ``test_mode``, then ``scan_in[k]``
+            beside ``scan_out[k]`` for chains 0 to 7
 ==========  ===================================================================
 
 Port timing
@@ -82,47 +112,172 @@ lane{k}_data, lane{k}_ovr   valid 230 ps before to 230 ps after each edge of
 ddc_data, ddc_valid         launched from the block's output registers; 55% of the
                             core period is left to the down-converter, counted
                             from the mean clock arrival inside the block
-bus inputs and outputs      1.5 ns against hclk
+bus inputs and outputs      1.5 ns against hclk, from the mean clock arrival
+scan_in, scan_out           40% of the period of the chain's first (inputs) or
+                            last (outputs) clock, from the mean clock arrival
 every input                 driven by a cell no stronger than BUFx4_ASAP7_75t_R
 every output                at least 4 fF (10 fF on the bus outputs)
 ==========================  ==========================================================
 
-Power
------
+The hand-off SDCs give these budgets as plain delays against the clocks at
+their ports. A budget that counts from the block's own clock arrival then
+holds that arrival as a number, and the number differs by corner (the core_clk
+mean is 229.7 ps at SS and 141.3 ps at FF), so each mode comes as one SDC a
+corner. Each takes, for every such budget, the arrival at the register nearest
+the mean: late for input max and output min delays, early for the others, as a
+timer does with a reference pin. The header of each file lists the registers
+and figures.
 
-The supplies VDD and VSS are the M7 straps, which the chip's M8 and M9 grid
-must cross. The static drop allowed inside the block is 3% of the supply per
-rail, and the chip's own grid adds to it.
+With the Liberty models of the routed design of run 06 (``make handoff``),
+every input with a budget meets setup and hold when driven through
+BUFx4_ASAP7_75t_R, at both corners. The tightest is the hold of
+``scan_in[5]`` at FF, 10.5 ps through the model and 8.8 ps in the routed block.
+With no driving cell on any port the routed block misses that hold by 0.6 ps
+(the timing of the session that writes the FF model), because the data then
+arrives earlier. The top must therefore drive ``scan_in[5]``, like every input,
+through a cell no stronger than BUFx4_ASAP7_75t_R, or delay its earliest
+arrival by at least 1 ps more than the budget's minimum.
+
+Exceptions the top must repeat
+------------------------------
+
+The Liberty models leave out every exception with ``-to`` or ``-through``.
+Those inside the block (the clock-domain crossings and the lockup latches) do
+not reach a pin, but the reset bounds start at the reset pins, and the models
+time those pins with plain setup and hold checks against the clocks that they
+enter. The top's SDC must replace these checks on the block's pins:
+
+=====================  ====================================  ==========  ==========================================
+Pin                    Into                                  Bound       Reason
+=====================  ====================================  ==========  ==========================================
+``core_rst_n``         core reset synchronizer               813.8 ps    asynchronous assertion, reaching only the
+                                                                         synchronizer's clear pins, which release
+                                                                         the reset on core_clk
+``core_rst_n``         bus domain's two-flop synchronizer    813.8 ps    tells the bus that the core is in reset
+``lane{k}_rst_n``      lane ``k`` reset synchronizer         1627.6 ps   asynchronous, released on ``fwd_clk{k}``
+``lane{k}_rst_n``      core's lane ``k`` reset synchronizer  813.8 ps    holds the lane's read side, released on
+                                                                         core_clk
+=====================  ====================================  ==========  ==========================================
+
+Each path is bounded by ``set_max_delay -ignore_clock_latency`` with the
+period of the clock it enters, and its hold (removal) check is dropped with
+``set_false_path -hold``. At SS the block's own part of the bound, from the pin
+to the synchronizers, leaves 589.8 ps to ``core_rst_n`` and between 542.8 and
+603.1 ps to the lane resets (``make handoff``, routed design of run 06).
+
+In functional timing the top must also hold ``scan_en`` and ``test_mode`` at 0
+by case analysis. In scan shift both are 1 and one scan clock drives all six
+clock ports.
 
 Scan
 ----
 
 There are eight chains, ``scan_in[k]`` to ``scan_out[k]``, shifted at 100 MHz
-with ``scan_en`` and ``test_mode`` high and one scan clock on all six clock
-ports. The scan flops drive only QN, so every chain inverts: a bit shifted in
-comes out inverted if the chain holds an odd number of inversions. The chain
-lengths and inversions of a build are in its scan report
+with ``scan_en`` and ``test_mode`` high. The tester drives one scan clock into
+all six clock ports, and capture is clocked the same way, with ``scan_en`` low
+and one pulse on all six ports together. The paths between the clock domains
+then launch and capture on the same edge. The functional mode only bounds them,
+and the shift mode times them against the one scan clock. A lockup latch on
+the launching tree stands wherever a chain passes from one clock tree to the
+next, so the trees' different insertion delays do not cost a bit.
+
+The scan flops drive only QN, so a chain inverts a bit shifted through it when
+it holds an odd number of inversions, flops and inverters together. The chains
+of the routed design of run 06, from the chain trace of its scan shift
+run on the final netlist:
+
+=====  ============  =====  ======  ==============
+Chain  First flops   Flops  Lockup  Shifted bit
+=====  ============  =====  ======  ==============
+0      lane 0        1,304  1       as shifted in
+1      lane 1        1,304  1       as shifted in
+2      lane 2        1,304  1       as shifted in
+3      lane 3        1,304  1       as shifted in
+4      core          1,304  0       as shifted in
+5      core          1,304  0       as shifted in
+6      core          1,304  0       as shifted in
+7      bus           1,301  1       inverted
+=====  ============  =====  ======  ==============
+
+Each lane chain starts with the lane's falling-edge capture flops and passes
+into the core after the lane's own flops, and chain 7 passes from the hclk
+flops into the core. Every chain ends in the core. The reset synchronizers are
+not on the chains, and in test mode each one's output is bypassed by its reset
+port. A build's chain lengths and lockups are in its scan report
 (``build/pnr/scan_chains.txt``).
+
+Power
+-----
+
+The supplies VDD and VSS are the block's M7 straps, 0.544 um wide and running
+north to south over the core, 19 of each net at a pitch of 10.8 um. The chip's
+M8 and M9 grid must cross them and connect to every strap. The static drop
+allowed inside the block is 3% of the supply per rail, and the chip's own grid
+adds to it. In run 06 the block's own drop was 0.76% on VDD and 0.83% on VSS.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off set to ``build/handoff/``: the GDS with
-the standard cells merged (the SRAMs are the kit's abstracts and have no
-layout of their own), an abstract LEF, Liberty timing models at SS and FF, the
-final netlist, the SPEF and the SDC of both modes. Each Liberty model is
-written in a session with only its own corner loaded, from a copy of the
-functional SDC without the driving cells. A check holds the views to each
-other (pins, directions, die size). ASAP7 has one set of extraction rules, so
-one SPEF serves both corners.
+``make handoff`` writes the hand-off set to ``build/handoff/`` and checks it:
 
-Some things the chip top must take over:
+==========================  ======================================  ========================================
+View                        File                                    Written by
+==========================  ======================================  ========================================
+abstract LEF                ``tiadc_corrector.lef``                 ``make handoff``
+Liberty timing models       ``tiadc_corrector_ss.lib``,             ``make handoff``, one corner a session,
+                            ``tiadc_corrector_ff.lib``              from the SPEF
+pin order                   ``tiadc_corrector_pins.txt``            ``make handoff``, from the routed DEF
+SDCs, each mode at SS, FF   ``tiadc_corrector_func_ss.sdc``,        ``make handoff``, from the committed
+                            ``tiadc_corrector_func_ff.sdc``,        SDCs and the routed clock arrivals
+                            ``tiadc_corrector_shift_ss.sdc``,
+                            ``tiadc_corrector_shift_ff.sdc``
+netlist, SPEF               ``tiadc_corrector.v``, ``.spef``        ``make final``, copied
+GDS                         ``tiadc_corrector.gds``                 ``make gds``, copied
+==========================  ======================================  ========================================
 
-* The abstract LEF blocks M1 to M7 over the whole die, so the top routes over
-  the block on M8 and M9 only.
-* The timing models leave out the exceptions that use ``-to`` or
-  ``-through``, so the resets' false paths and bounds must be repeated in the
-  top's SDC.
-* At FF without a driving cell, ``scan_in[5]`` misses hold by 0.6 ps in the
-  model; with the BUFx4 driver of the constraints it meets it by 7.5 ps.
-* Both SDCs source the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``.
+The GDS has the standard cells merged, and the SRAMs are the kit's abstracts
+with no layout of their own. The abstract LEF blocks M1 to M7 over the whole
+die, so the top routes over the block on M8 and M9 only. The Liberty models are
+written from the functional SDC without the driving cells, because a driving
+cell on a clock port would be counted into every arc of a model and the top
+drives the pins itself. ASAP7 has one set of extraction rules, so one SPEF
+serves both corners.
+
+The abstract, the two models and the pin order are also kept in the
+repository, in ``views/``, and each file's first line names ``make handoff``.
+They must equal what ``make handoff`` builds, which the sign-off configuration
+compares. After a new layout, ``make release-views`` builds and checks the
+hand-off set and copies these four in. The released copies come from run 07.
+Two builds of the hand-off set from the same layout gave byte-identical views.
+
+The checks of ``make handoff`` (and ``make check-handoff``) are:
+
+* The views agree with each other and with the die: pins and directions of
+  the LEF, both models, the SPEF and the pin order against the netlist, and
+  the LEF size against the DEF.
+* The pin order follows the table above, edge by edge, with ``core_clk``
+  within one pin pitch of the east edge's middle and each lane group in its
+  quarter of the south edge.
+* Every line of each SDC is a plain SDC command or a comment, and every
+  exception stands under its reason. Each SDC is then read alone, with the
+  kit's cells, the SRAM views and the netlist, in a timing session that holds
+  nothing of the sign-off command, and any warning or error fails.
+* The routed block is timed under each hand-off SDC at its corner and under
+  the committed SDC, and no port may come out looser under the hand-off copy.
+  At the outputs it comes out up to 37 ps tighter, because a timer credits an
+  output's reference register with the clock path that it shares with the
+  launching one, which a plain number cannot give.
+* Each Liberty model is timed at a top that drives every input through the
+  driving cell of the specification, with the budgets of its corner's
+  functional SDC, and every input with a budget must meet setup and hold.
+  The models read the inputs' slack up to 2.4 ps better than the routed block.
+
+``make handoff-selftest`` runs each check on a broken copy of one view and
+expects it to fail: a LEF pin turned around, a renamed Liberty pin, a narrower
+die, two swapped pins, an SDC pin pattern that matches nothing, the committed
+SDC in place of the hand-off copy, an SDC without driving cells, and a scan
+input whose earliest arrival is 20 ps sooner.
+
+Some figures rest on the SRAMs' typical-only views: the timing through the
+macros inside both models (with a 10% derate on the macros), the latest
+core_clk insertion, which ends at an SRAM clock pin, and the static drop.

@@ -1,41 +1,17 @@
 # Liberty timing model of the routed block, one corner a session
 
-source flow/config.tcl
-set_thread_count $thread_count
-set corner $::env(HANDOFF_CORNER)
-set handoff_dir $::env(HANDOFF_DIR)
-read_db $build_dir/backend/final.odb
+source flow/handoff_session.tcl
 
-# Timing views of this corner alone
-# With both corners loaded, the fast model would take the slow corner's
-# clock-to-output and hide hold misses at the top.
-set lib_dir $platform_dir/lib/NLDM
-set tag [string toupper $corner]
-foreach flavor {RVT LVT SLVT} {
-  foreach {group version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavor}_${tag}_nldm_$version
-  }
-}
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
-}
-
-# Extracted wires and constraints
-# The kit's extraction rules hold one RC model, so the one SPEF serves both
-# corners. It is read ahead of the SDC, so that the port budgets count from
-# the routed clock arrival, and once more after it, because port loads set
-# after a SPEF are timed wrongly until it is read again.
-set spef_file $handoff_dir/$design.spef
-read_spef $spef_file
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
-set_propagated_clock [all_clocks]
-read_spef $spef_file
-
-# Slack at this corner
+# Slack at this corner, with no driving cells
 foreach side {max min} {
-  set slacks [lmap path [find_timing_paths -path_delay $side] {get_property $path slack}]
-  puts [format "handoff %s: worst %s slack %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] [tcl::mathfunc::min {*}$slacks]]
+  set worst {}
+  foreach path [find_timing_paths -path_delay $side] {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  puts [format "handoff %s: worst %s slack %.1f ps, %s to %s" $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+    [get_property $worst slack] [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
 }
 
-write_timing_model -library_name ${design}_$corner $handoff_dir/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $::env(HANDOFF_MODEL)

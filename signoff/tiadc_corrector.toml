@@ -99,3 +99,17 @@ reason = "four-phase acknowledges and the interrupt level"
 scheme = "qualified"
 from = ["u_core_regs.rdata_q*"]
 reason = "read data, held with the acknowledge and taken after the synchronized acknowledge"
+
+# Hand-off views kept in views/: make handoff writes them and make
+# release-views copies them in after a new layout.
+[[rebuilt]]
+committed = "views/tiadc_corrector.lef"
+built = "build/handoff/tiadc_corrector.lef"
+
+[[rebuilt]]
+committed = "views/tiadc_corrector_*.lib"
+built = "build/handoff/tiadc_corrector_*.lib"
+
+[[rebuilt]]
+committed = "views/tiadc_corrector_pins.txt"
+built = "build/handoff/tiadc_corrector_pins.txt"

@@ -61,8 +61,9 @@ with the RTL, and the early sign-off of the placed design.
 project's target checks (lane spread, clock tree, SLVT share, utilization,
 floorplan, latency, four-state, scan shift on the final netlist) and then the
 whole sign-off. Other targets: `make synth`, `make place`, `make final`,
-`make gds`, `make handoff`, `make targets`, `make picture`, `make fir-sweep`,
-and a self-test for each own check (`latency-selftest`, `xcheck-selftest`,
+`make gds`, `make handoff`, `make check-handoff`, `make release-views` (copies
+new hand-off views into `views/`), `make targets`, `make picture`,
+`make fir-sweep`, and a self-test for each own check (`latency-selftest`, `xcheck-selftest`,
 `scan-shift-selftest`, `flow-selftest`, `backend-selftest`,
 `handoff-selftest`).
 
@@ -86,4 +87,5 @@ and pytest. Build results go to `build/`.
 | `scripts/` | target checks and the CI driver |
 | `tools/` | everything that names a tool: synthesis script, make recipes, versions |
 | `signoff/` | sign-off configuration and the locked limits |
+| `views/` | released hand-off views: abstract LEF, Liberty models at SS and FF, pin order |
 | `runs/` | table of runs and run records |

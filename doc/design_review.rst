@@ -69,9 +69,10 @@ First review
      - high
      - A valid bit for each slot, cleared by the core reset and after each
        step.
-     - bench ``test=statistics`` (totals over three blocks after a core
-       reset); slot replacement after 16 blocks and a four-state run of the
-       estimator are not run yet
+     - bench ``test=statistics`` (18 blocks after a core reset: slots of
+       blocks 0 to 2, 16 and 17 against the reference, every total against
+       the valid slots after each block); four-state run ``make xcheck``
+       through one estimator block with a step
    * - R8
      - A reset synchronizer on ``hresetn`` loses a transfer in the first cycle
        after release; a marker in the first edges after a lane reset is lost.
@@ -167,4 +168,7 @@ Second review
        ERROR meanwhile. The interface states that a timed-out access may still
        take effect.
      - bench ``test=core_reset`` (core_clk stopped during a write, a second
-       access while it is pending, the held write after the restart)
+       access while it is pending, the held write after the restart) and
+       ``test=bus_reset`` (core_clk stopped in a read across a bus reset and
+       restarted within two hclk cycles, the first read after the release);
+       a later restart is not covered

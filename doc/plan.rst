@@ -577,3 +577,138 @@ tiadc_clock_gate             integrated clock gate with scan enable
 tiadc_sram_snapshot          wrapper of fakeram_256x64
 tiadc_sram_stats             wrapper of fakeram7_128x64
 ===========================  ==================================================
+
+Verification
+------------
+
+The top-level testbench (``tb/``) drives the four lanes from a converter model
+with its own gain, offset and skew on each lane, runs the clocks at their
+nominal periods and reaches the registers through a bus master. Every valid
+output frame is compared with a bit-exact model of the correction path, using
+whichever corrections could be in force when the frame left. The bench runs in
+Verilator through the sign-off ``bench`` check, once for each plusargs entry of
+``design.json``:
+
+=========================  =========================================================
+Run                        Checks
+=========================  =========================================================
+``test=workload``          sustained traffic with the estimator running, throughput
+``test=align``             marker alignment at lane skews of 0 to 4 entries, marker
+                           on the fourth edge after a lane reset
+``test=lane_reset``        each lane reset for 1 to 3 periods at every write-pointer
+                           phase, events and ``irq``
+``test=core_reset``        core resets at every read-pointer phase, count alignment,
+                           resets across core accesses, core_clk stopped during a
+                           write
+``test=bus_reset``         ``hresetn`` alone and during core accesses, core_clk
+                           stopped across a bus reset
+``test=fifo``              wander within the tolerance, stopped forwarded clock,
+                           drift into underflow and overflow
+``test=estimator``         closed-loop convergence, a bus write against the steps,
+                           no step while the lanes are not aligned
+``test=estimator_100mhz``  100 MHz tone with 1% gain error on lane 2
+``test=registers``         register map, unmapped addresses, holding register,
+                           snapshot dump, accesses while the core is in reset
+``test=statistics``        statistics memory and totals over 18 blocks after a core
+                           reset
+``test=limits``            full scale, over-range, the ends of every correction
+                           range, estimator steps past the range ends
+``test=vectors``           the reference model's vectors replayed through the ports
+=========================  =========================================================
+
+A few checks need more than the comparison of frames:
+
+* Statistics ring. After a core reset mid-estimation, ``test=statistics`` runs
+  18 blocks with steps off. The slot words of blocks 0 to 2, 16 and 17 are
+  compared with statistics computed from the held snapshot, so blocks 16 and
+  17 are seen to replace blocks 0 and 1. The totals must read 0 after the
+  reset, and after every block each total must equal the 48-bit sum of its
+  statistic over the valid slots as read back. ``BLOCKS`` must show the
+  number of blocks done and of valid slots, which stays at 16 from block 15
+  on.
+* Clamped steps. ``test=limits`` gives lane 3 an offset of +140 input LSB,
+  lane 1 one of -140 and lane 2 a gain of 0.45, so the estimator wants values
+  beyond the register ranges. From OFFSET_3 = -2040, OFFSET_1 = 2047 and
+  GAIN_2 = 65500 the first decision must give exactly -2048, 2047 and 65535.
+  Lane 1 is then corrected in the converter model, and the next decision must
+  lower OFFSET_1 by 8: the clamped step recorded direction up, so the reversal
+  drops the exponent from 4 to 3 first.
+* Unmapped addresses. ``test=registers`` writes all ones to fifteen unmapped
+  addresses in the bus-side and core ranges, then reads 0 from each and
+  finds every setting and correction unchanged and no capture started. The
+  high halves of unmapped items read 0 while the holding register holds data.
+  While the core is in reset, a core register answers ERROR and the unmapped
+  addresses still answer OKAY with 0, as an unmapped read does while a
+  timed-out access is pending (``test=core_reset``).
+* Bus reset with core_clk stopped. ``test=bus_reset`` stops core_clk during a
+  read of GAIN_1, at times that sweep the core's last cycles before its
+  acknowledge, pulses ``hresetn`` and restarts core_clk within two hclk cycles
+  of the release. The core may then acknowledge the abandoned read, and the
+  read of DELAY_3 in the first cycle after the release must still return
+  DELAY_3. This is what the bus side's wait of four cycles after ``hresetn``
+  is for.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+``make xcheck`` runs the RTL in the simulator in four states, with every
+register starting unknown. It releases all resets together, aligns the lanes on
+a marker, reads registers local and in the core, and then runs one whole
+estimator block: a snapshot of 2,048 frames, the estimator pass, the store and
+a decision whose zero dead bands make every correction step. Any unknown on
+``ddc_valid``, ``ddc_data``, ``scan_out``, ``hreadyout``, ``hresp`` or ``irq``
+after the release, or on ``hrdata`` of a read, fails the run, and so does a run
+in which no block ends in a step. ``make xcheck-selftest`` leaves the core
+reset out and must fail.
+
+Mutants
+~~~~~~~
+
+The sign-off ``mutants`` check must catch 26 of 30 mutants drawn over all
+modules and 14 of 20 drawn in control logic. Two of the drawn mutants survive.
+Neither changes anything at the ports that the interface fixes, for any input
+that it allows, so no bench check can catch them.
+
+``tiadc_lane_align``, lane 2's read side takes the pointer a cycle early
+  Each read side takes the synchronized write pointer on the fourth core cycle
+  after its reset ends. The mutant takes it on the third. The synchronizer
+  restarts with its reset and already shows live values on the third cycle,
+  so in simulation both load a current pointer, and the reader can only start
+  one entry earlier, at an entry written after the reset. Marker alignment
+  drops every entry ahead of the marker. Count alignment after a core reset
+  may pick a target one count lower and start the aligned run one entry
+  earlier, and the interface does not fix that entry, because it follows the
+  phases of the clocks. An earlier start only widens the margin for an early
+  marker, which the interface forbids anyway. The fourth cycle leaves the
+  first synchronizer stage a cycle to settle after reset, which a zero-delay
+  simulation cannot show.
+
+``tiadc_est_totals``, bit 3 of the item counter inverts between stores
+  The item counter steps through the twelve statistics and the four zero words
+  while a store runs, and a store always starts by loading it with 0. Every use
+  of it (the memory address, the selection of a total, the zero words, the end
+  of the store) is qualified by a store in progress, so its value between
+  stores never reaches a port. The mutant is equivalent to the design, but the
+  check's proof does not finish within its time limit.
+
+Not covered
+~~~~~~~~~~~
+
+If core_clk stops during a core access and restarts later than about two hclk
+cycles after a bus reset, the core may acknowledge the abandoned access while
+the first access after the reset waits, and that access then takes the old
+answer, as a trial outside the bench showed. The interface does not yet say
+how soon core_clk must restart for the first access after ``hresetn`` to be
+carried out, so the bench restarts it within two hclk cycles only.
+
+A bus write to a correction clears every total and valid bit. If it lands in
+the cycle before a store writes an item into its total, the update already
+under way writes that total again with its old value plus the new item, so it
+is left nonzero with no valid slot. A trial outside the bench showed it. The
+bench has no check for it, because hitting that cycle takes a sweep over
+about twenty blocks.
+
+The ``else`` branch of the core's address decode (``tiadc_core_regs``, the
+default target) cannot be reached from the ports, because the bus side sends
+only mapped addresses to the core. It is the one uncovered branch of that
+module.

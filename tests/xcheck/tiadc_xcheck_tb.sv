@@ -1,4 +1,4 @@
-// Four-state run from an unknown start: control outputs must be known after reset
+// Four-state run from an unknown start through one estimator block: control outputs must be known after reset
 module tiadc_xcheck_tb;
 
   timeunit 1ps;
@@ -12,11 +12,20 @@ module tiadc_xcheck_tb;
   localparam int RUN_CORE_CYCLES = 400;
   localparam int BUS_TIMEOUT_CYCLES = 200;
 
+  localparam int BLOCK_WAIT_CHUNKS = 16;
+  localparam int BLOCK_WAIT_CHUNK_CYCLES = 1000;
+
   localparam logic [15:0] ID_ADDR = 16'h0000;
+  localparam logic [15:0] CTRL_ADDR = 16'h0004;
+  localparam logic [15:0] EST_DEADBAND_ADDR = 16'h000C;
   localparam logic [15:0] BUS_STATUS_ADDR = 16'h0014;
   localparam logic [15:0] STATUS_ADDR = 16'h0100;
+  localparam logic [15:0] BLOCKS_ADDR = 16'h010C;
+  localparam logic [15:0] DELAY1_ADDR = 16'h0144;
   localparam logic [15:0] GAIN1_ADDR = 16'h0154;
+  localparam logic [15:0] OFFSET0_ADDR = 16'h0160;
   localparam logic [15:0] TOTAL0_ADDR = 16'h0200;
+  localparam logic [15:0] STATS_ADDR = 16'h2000;
   localparam logic [31:0] ID_VALUE = 32'h5441_4443;
 
   // Ports
@@ -194,6 +203,8 @@ module tiadc_xcheck_tb;
   initial begin
     logic [31:0] value;
     longint marker_entry;
+    int blocks;
+    int stepped;
 
     // The core reset is driven here, not at its declaration, so that a run
     // without it never sees a falling edge on the port.
@@ -240,10 +251,44 @@ module tiadc_xcheck_tb;
     repeat (RUN_CORE_CYCLES) @(posedge core_clk);
     bus_read(STATUS_ADDR, value);
 
-    $display("XCHECK %0d core cycles and %0d bus cycles checked, ddc_valid high in %0d, %0d unknown",
-             core_checks, bus_checks, valid_cycles, unknowns);
+    // One whole estimator block: snapshot, pass, store and decision. Dead bands
+    // of zero width make the delays and gains step on any difference.
+    bus_write(EST_DEADBAND_ADDR, 32'h0000_1F1F);
+    bus_write(CTRL_ADDR, 32'h0000_0001);
+    blocks = 0;
+    stepped = 0;
+    for (int chunk = 0; chunk < BLOCK_WAIT_CHUNKS && blocks == 0; chunk++) begin
+      repeat (BLOCK_WAIT_CHUNK_CYCLES) @(posedge core_clk);
+      bus_read(BLOCKS_ADDR, value);
+      if (value[15:0] !== 16'd0) begin
+        blocks = int'(value[15:0]);
+      end
+    end
+    bus_write(CTRL_ADDR, 32'h0000_0000);
+    repeat (200) @(posedge core_clk);
+    for (int i = 0; i < 3; i++) begin
+      bus_read(DELAY1_ADDR + 16'(4 * i), value);
+      stepped += (value[9:0] !== 10'd0);
+      bus_read(GAIN1_ADDR + 16'(4 * i), value);
+      stepped += (value[15:0] !== 16'h8000);
+    end
+    for (int i = 0; i < 4; i++) begin
+      bus_read(OFFSET0_ADDR + 16'(4 * i), value);
+      stepped += (value[11:0] !== 12'd0);
+    end
+    bus_read(BLOCKS_ADDR, value);
+    bus_read(TOTAL0_ADDR, value);
+    bus_read(STATS_ADDR, value);
+    bus_read(STATS_ADDR + 16'h4, value);
+    repeat (RUN_CORE_CYCLES) @(posedge core_clk);
+
+    $display("XCHECK %0d core cycles and %0d bus cycles checked, ddc_valid high in %0d, %0d estimator blocks, %0d corrections stepped, %0d unknown",
+             core_checks, bus_checks, valid_cycles, blocks, stepped, unknowns);
     if (valid_cycles == 0) begin
       $error("ddc_valid never rose, so ddc_data was never checked with data");
+    end
+    if (blocks == 0 || stepped == 0) begin
+      $error("no estimator block with a step, so the estimator went unchecked");
     end
     if (unknowns != 0) begin
       $error("%0d unknown control outputs after reset", unknowns);

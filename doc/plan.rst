@@ -515,6 +515,12 @@ die           210.06 x 105.03 um  22,062.6 um2
 The die adds 1.08 um (four rows) at the long edges and 2.16 um at the short
 ones, so it stays 2:1 with the core.
 
+One RTL change has been made since the freeze. In ``tiadc_est_totals`` a clear
+now also cancels the item update that a store has under way. Before, a
+correction write that landed in the cycle before an update left that total
+holding its old value plus the new item, with no valid slot, which
+``test=statistics`` shows. The outline stays as frozen.
+
 Power grid
 ~~~~~~~~~~
 
@@ -614,8 +620,8 @@ Run                        Checks
 ``test=estimator_100mhz``  100 MHz tone with 1% gain error on lane 2
 ``test=registers``         register map, unmapped addresses, holding register,
                            snapshot dump, accesses while the core is in reset
-``test=statistics``        statistics memory and totals over 18 blocks after a core
-                           reset
+``test=statistics``        a clear against a store, statistics memory and totals
+                           over 18 blocks after a core reset
 ``test=limits``            full scale, over-range, the ends of every correction
                            range, estimator steps past the range ends
 ``test=vectors``           the reference model's vectors replayed through the ports
@@ -623,6 +629,9 @@ Run                        Checks
 
 A few checks need more than the comparison of frames:
 
+* Clear against a store. ``test=statistics`` first writes a correction at
+  eight times that sweep the last item updates of a block's store. Once
+  ``BLOCKS`` shows no valid slot, every total must read 0.
 * Statistics ring. After a core reset mid-estimation, ``test=statistics`` runs
   18 blocks with steps off. The slot words of blocks 0 to 2, 16 and 17 are
   compared with statistics computed from the held snapshot, so blocks 16 and
@@ -744,16 +753,10 @@ Not covered
 If core_clk stops during a core access and restarts later than about two hclk
 cycles after a bus reset, the core may acknowledge the abandoned access while
 the first access after the reset waits, and that access then takes the old
-answer, as a trial outside the bench showed. The interface does not yet say
-how soon core_clk must restart for the first access after ``hresetn`` to be
-carried out, so the bench restarts it within two hclk cycles only.
-
-A bus write to a correction clears every total and valid bit. If it lands in
-the cycle before a store writes an item into its total, the update already
-under way writes that total again with its old value plus the new item, so it
-is left nonzero with no valid slot. A trial outside the bench showed it. The
-bench has no check for it, because hitting that cycle takes a sweep over
-about twenty blocks.
+answer, as a trial outside the bench showed. The interface therefore asks for
+core_clk to run, or to restart within two hclk cycles of the release of
+``hresetn``, before the first core access after a bus reset, and the bench
+restarts it within that time only.
 
 The ``else`` branch of the core's address decode (``tiadc_core_regs``, the
 default target) cannot be reached from the ports, because the bus side sends

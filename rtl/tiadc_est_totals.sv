@@ -280,7 +280,7 @@ module tiadc_est_totals
     if (!rst_n) begin
       update_q <= 1'b0;
     end else begin
-      update_q <= storing_q && !zero_phase && (phase_q == 3'd4);
+      update_q <= storing_q && !zero_phase && (phase_q == 3'd4) && !clear;
     end
   end
 

@@ -166,9 +166,11 @@ Second review
      - After a timeout the request and its address and data stay held until
        the core answers or either side resets, and other core accesses get
        ERROR meanwhile. The interface states that a timed-out access may still
-       take effect.
+       take effect, and asks for core_clk to run, or to restart within two
+       hclk cycles of a bus reset's release, before the first core access
+       after it, because a later restart can give that access the abandoned
+       access's answer.
      - bench ``test=core_reset`` (core_clk stopped during a write, a second
        access while it is pending, the held write after the restart) and
        ``test=bus_reset`` (core_clk stopped in a read across a bus reset and
-       restarted within two hclk cycles, the first read after the release);
-       a later restart is not covered
+       restarted within two hclk cycles, the first read after the release)

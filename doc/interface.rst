@@ -166,5 +166,9 @@ first core cycle after core_rst_n is          the core takes a fresh copy of the
 released                                      access waits for the core and is carried out
 hresetn during a core access                  the access is abandoned; the core finishes it if it had
                                               started it
+hresetn during a core access with core_clk    core_clk must run, or restart within two hclk cycles of
+stopped                                       the release of hresetn, before the first core access
+                                              after it; after a later restart that access can take the
+                                              abandoned access's answer
 lane reset                                    alignment is lost, EVENTS[0] is set, ``ddc_valid`` falls
 ============================================  ==========================================================

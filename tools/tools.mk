@@ -10,6 +10,12 @@ PNR = $(LAYPNR) -threads $(THREADS) -exit
 SIM = $(POPPY) sim
 TOOL_VERSIONS = $(shell $(GATESYN) --version; $(EQCHECK) --version)
 
+# laypnr's hold repair also pads ends that already meet -hold_margin, with
+# buffers on ends that have tens of picoseconds in hand. -hold_missed_only
+# keeps it to the ends under the margin. The layout scripts read this from
+# the environment.
+HOLD_REPAIR_OPTIONS := -hold_missed_only
+
 # Synthesis
 SYNTH_ENV = STD_LIBERTY="$(STD_LIBERTY_SS)" MACRO_LIBERTY="$(MACRO_LIBERTY_TYP)" \
             TECH_LEF=$(TECH_LEF) STD_LEF="$(STD_LEF)" MACRO_LEF="$(MACRO_LEF)" PLATFORM_DIR=$(PLATFORM_DIR)

@@ -431,9 +431,29 @@ to another. No chain ends on a synchronizer's first stage. Clock gates take
 ``scan_en`` on SE. In test mode each reset synchronizer's output is bypassed by
 its reset port.
 
-In the ``shift`` mode ``scan_en`` and ``test_mode`` are held at 1 and one clock,
-``scan_clk`` at 100 MHz, is defined on all six clock ports. At-speed capture is
+The tester drives one scan clock, ``scan_clk`` at 100 MHz, into all six clock
+ports and pulses them together, in shift and in the capture cycle alike. In
+the ``shift`` mode ``scan_en`` and ``test_mode`` are held at 1 and ``scan_clk``
+is defined on all six ports. The functional clocks at their own periods are
 timed by the ``func`` mode.
+
+In the capture cycle ``scan_en`` is low and every flop takes its D input on
+the same scan clock edge, each one late by the insertion delay of its own
+tree. The lane and bus trees are short and the core_clk tree is long: in the
+routed design of run 06 the mean arrival at SS was 71 ps on the lane trees,
+105 ps on the hclk tree and 232 ps on the core_clk tree. A flop on a lane or
+bus tree therefore launches its new value more than 100 ps before a core_clk
+flop that it feeds has captured the old one. For example, a lane's FIFO
+storage flop reaches ``u_align.read_entry_q`` through the read multiplexer in
+a few gates, so without delay on that path the read register would capture
+the storage flop's new value and the captured response would be wrong. In
+the ``func`` mode these paths are crossings between unrelated clocks and have
+no hold check, but under the one scan clock launch and capture are the same
+edge, so these hold checks are real. The ``shift`` mode holds ``scan_en`` at 1,
+yet the timer checks hold at every D pin whatever the scan multiplexer
+selects, so its D-pin checks between trees stand for the capture cycle. Hold
+repair meets them with delay on the core side. Run 07 counts the hold buffers
+that they take.
 
 Floorplan
 ---------

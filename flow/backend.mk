@@ -69,6 +69,29 @@ slvt-share: $(FINAL_NETLIST)
 utilization: $(FINAL_DEF)
 	$(call run_target,utilization)
 
+# Hold buffers of the routed design by mode, corner and clock tree
+# Each mode and corner is timed alone, before and after the hold buffers are
+# taken out. HOLD_SPEF_slow and HOLD_SPEF_fast may name sign-off's own
+# extraction of each corner.
+HOLD_DIR := $(BUILD)/hold_breakdown
+HOLD_SPEF_slow ?= $(FINAL_SPEF)
+HOLD_SPEF_fast ?= $(FINAL_SPEF)
+HOLD_SESSIONS := func_slow func_fast shift_slow shift_fast
+hold_mode = $(word 1,$(subst _, ,$(1)))
+hold_corner = $(word 2,$(subst _, ,$(1)))
+
+.PHONY: hold-breakdown
+
+hold-breakdown: $(HOLD_SESSIONS:%=$(HOLD_DIR)/%.tsv)
+	python3 scripts/hold_breakdown.py $(HOLD_DIR) | tee $(HOLD_DIR)/tables.rst
+
+$(HOLD_DIR)/%.tsv: $(FINAL_DEF) $(FINAL_SPEF) $(HOLD_SPEF_slow) $(HOLD_SPEF_fast) scripts/hold_breakdown.tcl
+	@mkdir -p $(@D)
+	@$(LAYOUT_ENV) HOLD_MODE=$(call hold_mode,$*) HOLD_CORNER=$(call hold_corner,$*) HOLD_OUT=$@ \
+	  CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(HOLD_SPEF_$(call hold_corner,$*)) \
+	  $(PNR) scripts/hold_breakdown.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	@grep -h "^hold buffers removed\|^endpoints missing" $(@D)/$*.log
+
 # The target scripts against bad inputs
 # Each must fail with a FAIL line: the placed design has no clock trees, the
 # routed one no fill, and the netlist copy has every RVT cell turned SLVT.

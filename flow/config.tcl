@@ -71,3 +71,9 @@ set place_density 0.62
 set setup_margin 60.0
 set slvt_share_limit 35.0
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DLL* DHL*}
+
+# Clock trees and routing
+# The layout tool's own options that keep hold repair to the ends under the
+# margin, instead of padding the ends that meet it too; the tool layer sets
+# them.
+set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : {}}]

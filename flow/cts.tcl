@@ -18,6 +18,27 @@ set_routing_layers -signal $routing_layers_signal -clock $routing_layers_clock
 # lane inputs get one each as well, which shifts all 26 bits of a lane alike.
 buffer_ports -inputs
 
+# Output buffers
+# Sign-off also wants a buffer or an inverter between every switching output
+# and its logic. Most outputs hang on the inverter behind a scan flop's QN;
+# the others, bus read data among them, get a buffer here, which dont_touch
+# keeps through the repairs.
+set output_buffer BUFx2_ASAP7_75t_R
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set driver [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV|TIE)} $driver]} {
+      set sta_net [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
+      set_dont_touch [insert_buffer -net $sta_net -buffer_cell $output_buffer -buffer_name output]
+      puts "output buffer: [$bterm getName], driven by $driver"
+    }
+  }
+}
+
 # Scan enable tree
 # Both modes hold scan_en and test_mode constant, so the repairs would leave
 # their nets alone, while sign-off still holds their slew to the library's
@@ -132,13 +153,6 @@ read_sdc $shift_sdc_file
 set_propagated_clock [all_clocks]
 set_mode func
 
-# Hold margin at the SRAM inputs
-# The macros ask 50 ps of hold from a typical-only view, and their inputs are
-# the ends that sign-off's extraction moves most. Repair keeps 15 ps more in
-# hand there, in this flow only, as extra hold uncertainty on their clock pins.
-set sram_hold_margin 15.0
-set_clock_uncertainty -hold [expr {8.0 + $sram_hold_margin}] [get_pins *u_ram/clk]
-
 proc worst_slack_at {corner side} {
   set slacks [lmap path [find_timing_paths -path_delay $side -corner $corner] {get_property $path slack}]
   return [tcl::mathfunc::min {*}$slacks]
@@ -152,12 +166,20 @@ proc report_slacks {stage} {
 }
 
 # Timing repair, both modes at both corners
+# One hold margin serves every end, the SRAM inputs too: on run 06's routed
+# design extraction took no more hold slack from them than from the flops'
+# ends (1% of the ends within 50 ps of zero lost over 6.1 ps at the SRAM
+# inputs and over 7.5 ps overall, against the placement estimate).
+# The layout tool's hold repair may also pad ends that already meet the
+# margin; hold_repair_options, from the tool layer, keep it to those that miss.
 set setup_margin 20.0
 set hold_margin 5.0
 estimate_parasitics -placement
+read_mode_constraints $sdc_file $shift_sdc_file
+estimate_parasitics -placement
 report_slacks "after the tree"
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_connect

@@ -73,6 +73,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final_dir/$design.spef
 read_spef $final_dir/$design.spef
+read_mode_constraints $sdc_file $shift_sdc_file
+read_spef $final_dir/$design.spef
 foreach corner {slow fast shift_slow shift_fast} {
   foreach side {max min} {
     set slacks [lmap path [find_timing_paths -path_delay $side -corner $corner] {get_property $path slack}]

@@ -35,10 +35,6 @@ set_mode func
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers_signal -clock $routing_layers_clock
 
-# Hold margin at the SRAM inputs, as at the clock tree
-set sram_hold_margin 15.0
-set_clock_uncertainty -hold [expr {8.0 + $sram_hold_margin}] [get_pins *u_ram/clk]
-
 proc worst_slack_at {corner side} {
   set slacks [lmap path [find_timing_paths -path_delay $side -corner $corner] {get_property $path slack}]
   return [tcl::mathfunc::min {*}$slacks]
@@ -55,19 +51,24 @@ proc report_slacks {stage} {
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_mode_constraints $sdc_file $shift_sdc_file
+estimate_parasitics -global_routing
 report_slacks "global route"
 
 # Repair on the global routes
 # The scan enable nets are repaired with their case analysis lifted, as at the
-# clock tree.
+# clock tree. Hold repair takes the options that keep it to the ends under the
+# margin, as at the clock tree. The margin is wider than there: on ends within
+# 15 ps of it, extraction of the routed design gave up to 6.3 ps less hold
+# slack than the global routes' estimate (run 07).
 set setup_margin 10.0
-set hold_margin 5.0
+set hold_margin 10.0
 global_route -start_incremental
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental
@@ -99,6 +100,8 @@ write_def $backend_dir/route.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $backend_dir/route.spef
+read_spef $backend_dir/route.spef
+read_mode_constraints $sdc_file $shift_sdc_file
 read_spef $backend_dir/route.spef
 report_slacks "detailed route"
 report_checks -path_delay max -group_path_count 1 -corner slow -format end > $report_dir/route_setup.rpt

@@ -49,6 +49,19 @@ proc cell_area_of {insts} {
   return $area
 }
 
+# Both modes' constraints, ending in func. The port budgets count from the
+# register nearest the mean clock arrival, picked when the constraints are
+# read, so a stage reads them again once its wires are estimated or extracted,
+# as sign-off reads them after its extraction. The wires are then estimated
+# or read once more, because a load set after them is not timed until then.
+proc read_mode_constraints {func_sdc shift_sdc} {
+  foreach {mode file} [list shift $shift_sdc func $func_sdc] {
+    set_mode $mode
+    read_sdc $file
+    set_propagated_clock [all_clocks]
+  }
+}
+
 proc save_stage {name} {
   global pnr_dir
   file mkdir $pnr_dir

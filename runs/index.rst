@@ -16,14 +16,19 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps) Ov
 04     committed flow, 6 taps      placement    +78.9     0         -5.3      --        --     7,804 (b)    48,802
 05     routing, first sign-off     sign-off     +40.7     0         +3.0      0         0      8,504        55,024
 06     whole sign-off, PASS        sign-off     +40.7     0         +3.0      0         0      8,504        55,024
+07     hold repair at its cause    sign-off     +37.4     0         +2.7      0         0      8,353        53,293
+                                   (c)
 =====  ==========================  ===========  ========  ========  ========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
 (b) Standard cells and taps after the scan swap, before placement repair.
+(c) Sign-off's slack and electrical checks only.
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_committed_flow.rst``,
-``05_routed_first_signoff.rst``, ``06_signoff_pass.rst``. Runs 05 and 06 give
-sign-off's figures with extracted parasitics, and their DRC column counts
-judged markers (23,858 more lie in rules that stock blocks break too).
+``05_routed_first_signoff.rst``, ``06_signoff_pass.rst``,
+``07_hold_repair.rst``. Runs 05 to 07 give sign-off's figures with extracted
+parasitics. The DRC column of runs 05 and 06 counts judged markers (23,858
+more lie in rules that stock blocks break too), and that of run 07 the
+router's own rule violations.
 ``signoff.csv`` holds the main figures of run 06.

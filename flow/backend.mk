@@ -8,7 +8,7 @@ FINAL_SPEF := $(FINAL_DIR)/$(TOP).spef
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 BACKEND_COMMON := $(SDC_FUNC) $(SDC_SHIFT) flow/config.tcl flow/setup.tcl flow/util.tcl
 
-.PHONY: cts route final gds targets lane-spread clock-tree slvt-share utilization backend-selftest
+.PHONY: cts route final final-picture gds targets lane-spread clock-tree slvt-share utilization backend-selftest
 
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
@@ -39,6 +39,13 @@ $(BACKEND_DIR)/%.odb: $(BACKEND_DIR)/%.sha256
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(BACKEND_DIR)/final.odb
 	@test -s $@
+
+# Picture of the routed layout, as for the placed one
+final-picture: $(BACKEND_DIR)/final.png
+
+$(BACKEND_DIR)/final.png: $(FINAL_DEF) flow/picture.tcl
+	PICTURE_DEF=$(FINAL_DEF) PICTURE=$@ $(LAYOUT_VIEWER) flow/picture.tcl > $(BACKEND_DIR)/final_picture.log 2>&1 \
+	  || { tail -20 $(BACKEND_DIR)/final_picture.log; exit 1; }
 
 # KLayout streams the DEF and merges the cell layouts
 $(FINAL_GDS): $(FINAL_DEF) flow/gds.py

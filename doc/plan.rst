@@ -322,14 +322,14 @@ converter model with 0.5 LSB of noise, the mismatches of the design review's
 cases (skews 0, +8, -5 and +12 ps, gains 1, 1.01, 0.99 and 1.005, offsets 0, +6,
 -4 and +3 input LSB) and one step per block:
 
-=====================================  ==============  ========================
-Case                                   Blocks to settle Worst spur before, after
-=====================================  ==============  ========================
-tone at 397 MHz, reset settings         18              -35.5 dBc, -79.7 dBc
-tone at 1493 MHz, reset settings        17              -24.6 dBc, -70.7 dBc
-tone at 100 MHz, 1% gain error on       24              -52.1 dBc, -85.8 dBc
+=====================================  ================  ========================
+Case                                   Blocks to settle  Worst spur before, after
+=====================================  ================  ========================
+tone at 397 MHz, reset settings        18                -35.5 dBc, -79.7 dBc
+tone at 1493 MHz, reset settings       17                -24.6 dBc, -70.7 dBc
+tone at 100 MHz, 1% gain error on      24                -52.1 dBc, -85.8 dBc
 lane 2 only
-=====================================  ==============  ========================
+=====================================  ================  ========================
 
 Once settled, the corrections stay within 2 to 4 codes peak to peak for delay
 and offset and within 9 codes for gain. With one block per step the loop keeps
@@ -382,14 +382,14 @@ synchronizer's output is bypassed by its reset port.
 Clocks and crossings
 --------------------
 
-================  =====  ==================  ===========  ================  ===============
-Clock             Mode   Source              Period       Setup uncertainty Hold uncertainty
-================  =====  ==================  ===========  ================  ===============
-core_clk          func   port, east edge     813.8 ps     24.5 ps           8 ps
-fwd_clk0..3       func   ports, south edge   1627.6 ps    48.9 ps           8 ps
-hclk              func   port, east edge     3333.3 ps    100 ps            8 ps
-scan_clk          shift  all six clock ports 10 ns        300 ps            8 ps
-================  =====  ==================  ===========  ================  ===============
+===========  =====  ===================  =========  =================  ================
+Clock        Mode   Source               Period     Setup uncertainty  Hold uncertainty
+===========  =====  ===================  =========  =================  ================
+core_clk     func   port, east edge      813.8 ps   24.5 ps            8 ps
+fwd_clk0..3  func   ports, south edge    1627.6 ps  48.9 ps            8 ps
+hclk         func   port, east edge      3333.3 ps  100 ps             8 ps
+scan_clk     shift  all six clock ports  10 ns      300 ps             8 ps
+===========  =====  ===================  =========  =================  ================
 
 The six functional clocks are asynchronous to each other. The crossings are:
 

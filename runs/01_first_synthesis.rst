@@ -21,19 +21,19 @@ Cells and area include the ten macros. The slack is the synthesis timer's,
 with wires estimated from fanout, and it moved by 40 to 60 ps from run to run,
 so only its order was used. The worst paths by class at 6 taps were:
 
-======================================  ========  ==============================================
-Class                                   Worst     Path
-======================================  ========  ==============================================
-correction path, branch FIRs            -152      ``u_window.current_q`` to ``u_branches.row_q``
-correction path, Horner                 -125      ``u_corrections.delay_q`` into the first multiply
-lane alignment                          -91       synchronized core reset to ``target_count_q``
+======================================  ==========  =================================================
+Class                                   Worst       Path
+======================================  ==========  =================================================
+correction path, branch FIRs            -152        ``u_window.current_q`` to ``u_branches.row_q``
+correction path, Horner                 -125        ``u_corrections.delay_q`` into the first multiply
+lane alignment                          -91         synchronized core reset to ``target_count_q``
 estimator, Horner                       -76
-correction path, trim                   -66       ``u_corrections.gain`` to ``part_q``
+correction path, trim                   -66         ``u_corrections.gain`` to ``part_q``
 estimator, other units                  -57..-16
 lane capture                            +97
 outputs                                 +265
 crossings                               +283..+629
-======================================  ========  ==============================================
+======================================  ==========  =================================================
 
 The register count (10,305) is twice the plan's first estimate of 4,500,
 mostly from the estimator's accumulators and the pipelined datapaths. The

@@ -1,5 +1,5 @@
 Run 08: run 06's design rebuilt from an empty build folder
-=========================================================
+==========================================================
 
 Run 06 was made on a build folder that was already current, so nothing showed
 that the committed files rebuild the same design. Here a clean clone of commit

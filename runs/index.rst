@@ -6,19 +6,19 @@ over all path groups, with 5% OCV, the clock uncertainties and ideal clocks
 before the clock tree; hold is the worst at FF. Area is the standard-cell area
 without macros. A dash means the run did not reach or did not measure it.
 
-=====  ==========================  ===========  ========  ========  ========  ========  =====  ===========  ======
-Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow  DRC    Area (um2)   Cells
-=====  ==========================  ===========  ========  ========  ========  ========  =====  ===========  ======
-01     first synthesis, FIR_TAPS   synthesis    -152      --        --        --        --     6,930        45,916
+=====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
+Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)   Cells
+=====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
+01     first synthesis, FIR_TAPS   synthesis    -152      --        --         --        --     6,930        45,916
        4 to 8
-02     first placement             placement    -116      --        -5        6 (a)     --     --           47,814
-03     placement timing closure    placement    +74.7     0         -4.2      --        --     --           48,770
-04     committed flow, 6 taps      placement    +78.9     0         -5.3      --        --     7,804 (b)    48,802
-05     routing, first sign-off     sign-off     +40.7     0         +3.0      0         0      8,504        55,024
-06     whole sign-off, PASS        sign-off     +40.7     0         +3.0      0         0      8,504        55,024
-07     hold repair at its cause    sign-off     +37.4     0         +2.7      0         0      8,353        53,293
+02     first placement             placement    -116      --        -5         6 (a)     --     --           47,814
+03     placement timing closure    placement    +74.7     0         -4.2       --        --     --           48,770
+04     committed flow, 6 taps      placement    +78.9     0         -5.3       --        --     7,804 (b)    48,802
+05     routing, first sign-off     sign-off     +40.7     0         +3.0       0         0      8,504        55,024
+06     whole sign-off, PASS        sign-off     +40.7     0         +3.0       0         0      8,504        55,024
+07     hold repair at its cause    sign-off     +37.4     0         +2.7       0         0      8,353        53,293
                                    (c)
-=====  ==========================  ===========  ========  ========  ========  ========  =====  ===========  ======
+=====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
 (b) Standard cells and taps after the scan swap, before placement repair.

@@ -97,10 +97,12 @@ proc leaf_nets {net} {
 }
 
 # SRAM clock pins onto their gate's tree
-# Each macro joins the leaf net whose nearest register lies closest to its
-# clock pin, which adds the least wire, and that leaf's driver takes the
-# strongest tree buffer, because the macro pin and its wire would otherwise
-# push the slew at the leaf's registers over the limit.
+# Each macro gets a clock buffer of its own beside the leaf buffer whose
+# registers come nearest its clock pin, driven from the same net, so that it
+# is clocked at the depth of its registers. Hung on the leaf net itself, the
+# macro pin and its wire loaded the leaf, and where the tree builder had left
+# a gate's registers on one net, their clock slew broke the limit.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
 foreach entry $macro_clocks {
   lassign $entry inst gated_net_name
   set pin [$inst findITerm clk]
@@ -117,17 +119,33 @@ foreach entry $macro_clocks {
       if {$best eq "" || $distance < $best_distance} {
         set best $leaf
         set best_distance $distance
+        set best_xy [list $x $y]
       }
     }
   }
-  $pin connect $best
+  set leaf_driver {}
   foreach iterm [$best getITerms] {
     if {[$iterm isOutputSignal]} {
-      [$iterm getInst] swapMaster [find_master $clock_root_buffer]
+      set leaf_driver [$iterm getInst]
     }
   }
-  puts [format "macro clock: %s on %s, %.1f um from its nearest register" [$inst getName] [$best getName] [microns $best_distance]]
+  set parent $best
+  if {[string match BUF* [[$leaf_driver getMaster] getName]]} {
+    set parent [[$leaf_driver findITerm A] getNet]
+  }
+  set name [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+  set buffer [odb::dbInst_create $block [find_master $macro_clock_buffer] clkbuf_macro_$name]
+  $buffer setLocation {*}$best_xy
+  $buffer setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block clknet_macro_$name]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  puts [format "macro clock: %s from %s beside %s, %.1f um from its nearest register" \
+    [$inst getName] [$parent getName] [$leaf_driver getName] [microns $best_distance]]
 }
+global_connect
 
 # Port budgets follow the tree
 set ::clock_tree_built 1

@@ -27,7 +27,7 @@ A stopped or glitched forwarded clock must be followed by a lane reset and a
 new marker from the converter, because the lane's entry count falls behind.
 
 The insertion delays below were measured by ``make handoff`` on the routed
-design of run 06, in one timing session a corner, with the extracted SPEF, the
+design of run 09, in one timing session a corner, with the extracted SPEF, the
 5% OCV derates and the BUFx4_ASAP7_75t_R driving cell of the constraints on
 each clock port (its own delay is included). The earliest figure is the early
 arrival at the first register clock pin, the latest the late arrival at the
@@ -38,17 +38,18 @@ tree has to allow for when it balances the down-converter against the block.
 ==========  ===========  ===============================  ===============================
 Clock       Clock pins   SS: earliest, mean, latest (ps)  FF: earliest, mean, latest (ps)
 ==========  ===========  ===============================  ===============================
-core_clk    9,048        204.5, 229.7, 281.2              124.0, 141.3, 174.2
-fwd_clk0    290          59.8, 71.7, 79.9                 35.3, 43.8, 48.8
-fwd_clk1    290          61.3, 72.3, 80.5                 37.2, 44.3, 49.6
-fwd_clk2    290          60.5, 71.3, 79.0                 36.6, 43.7, 48.4
-fwd_clk3    290          59.8, 71.0, 79.0                 35.6, 43.4, 48.3
-hclk        254          93.4, 104.8, 114.4               53.9, 61.6, 67.3
+core_clk    9,048        205.0, 231.8, 313.9              123.3, 142.9, 181.2
+fwd_clk0    290          61.4, 72.5, 80.6                 36.9, 44.4, 49.3
+fwd_clk1    290          58.5, 70.9, 78.8                 34.5, 43.5, 48.5
+fwd_clk2    290          58.8, 71.4, 79.2                 35.1, 43.7, 48.6
+fwd_clk3    290          59.8, 71.5, 79.3                 35.7, 43.7, 48.4
+hclk        254          93.5, 105.8, 115.7               54.1, 62.7, 68.8
 ==========  ===========  ===============================  ===============================
 
-The latest core_clk figure is that of an SRAM clock pin. In scan shift the same
+The latest core_clk figure is that of the read registers of one snapshot
+SRAM, which the tree builder left on a single net. In scan shift the same
 trees carry the scan clock, whose mean arrival over the trees together is
-209.9 ps at SS and 129.0 ps at FF.
+211.7 ps at SS and 130.4 ps at FF.
 
 Resets and start-up
 -------------------
@@ -122,21 +123,22 @@ every output                at least 4 fF (10 fF on the bus outputs)
 The hand-off SDCs give these budgets as plain delays against the clocks at
 their ports. A budget that counts from the block's own clock arrival then
 holds that arrival as a number, and the number differs by corner (the core_clk
-mean is 229.7 ps at SS and 141.3 ps at FF), so each mode comes as one SDC a
+mean is 231.8 ps at SS and 142.9 ps at FF), so each mode comes as one SDC a
 corner. Each takes, for every such budget, the arrival at the register nearest
 the mean: late for input max and output min delays, early for the others, as a
 timer does with a reference pin. The header of each file lists the registers
 and figures.
 
-With the Liberty models of the routed design of run 06 (``make handoff``),
+With the Liberty models of the routed design of run 09 (``make handoff``),
 every input with a budget meets setup and hold when driven through
-BUFx4_ASAP7_75t_R, at both corners. The tightest is the hold of
-``scan_in[5]`` at FF, 10.5 ps through the model and 8.8 ps in the routed block.
-With no driving cell on any port the routed block misses that hold by 0.6 ps
-(the timing of the session that writes the FF model), because the data then
-arrives earlier. The top must therefore drive ``scan_in[5]``, like every input,
-through a cell no stronger than BUFx4_ASAP7_75t_R, or delay its earliest
-arrival by at least 1 ps more than the budget's minimum.
+BUFx4_ASAP7_75t_R, at both corners. The tightest is the hold of the bus write
+data, 26.7 ps at SS (``hwdata[27]``) and 7.2 ps at FF (``hwdata[23]``) through
+the models, which read the inputs' hold up to 7.1 ps better than the routed
+block does. With no driving cell on any port the routed block still meets hold
+at every input at FF (the timing of the session that writes the FF model),
+where run 06's layout missed it at ``scan_in[5]`` by 0.6 ps. The top must
+still drive every input through a cell no stronger than BUFx4_ASAP7_75t_R,
+since the budgets and the models assume it.
 
 Exceptions the top must repeat
 ------------------------------
@@ -183,7 +185,7 @@ next, so the trees' different insertion delays do not cost a bit.
 
 The scan flops drive only QN, so a chain inverts a bit shifted through it when
 it holds an odd number of inversions, flops and inverters together. The chains
-of the routed design of run 06, from the chain trace of its scan shift
+of the routed design of run 09, from the chain trace of its scan shift
 run on the final netlist:
 
 =====  ============  =====  ======  ==============
@@ -247,7 +249,7 @@ The abstract, the two models and the pin order are also kept in the
 repository, in ``views/``, and each file's first line names ``make handoff``.
 They must equal what ``make handoff`` builds, which the sign-off configuration
 compares. After a new layout, ``make release-views`` builds and checks the
-hand-off set and copies these four in. The released copies come from run 07.
+hand-off set and copies these four in. The released copies come from run 09.
 Two builds of the hand-off set from the same layout gave byte-identical views.
 
 The checks of ``make handoff`` (and ``make check-handoff``) are:
@@ -264,13 +266,13 @@ The checks of ``make handoff`` (and ``make check-handoff``) are:
   nothing of the sign-off command, and any warning or error fails.
 * The routed block is timed under each hand-off SDC at its corner and under
   the committed SDC, and no port may come out looser under the hand-off copy.
-  At the outputs it comes out up to 37 ps tighter, because a timer credits an
+  At the outputs it comes out up to 34.5 ps tighter, because a timer credits an
   output's reference register with the clock path that it shares with the
   launching one, which a plain number cannot give.
 * Each Liberty model is timed at a top that drives every input through the
   driving cell of the specification, with the budgets of its corner's
   functional SDC, and every input with a budget must meet setup and hold.
-  The models read the inputs' slack up to 2.4 ps better than the routed block.
+  The models read the inputs' slack up to 7.1 ps better than the routed block.
 
 ``make handoff-selftest`` runs each check on a broken copy of one view and
 expects it to fail: a LEF pin turned around, a renamed Liberty pin, a narrower
@@ -279,5 +281,5 @@ SDC in place of the hand-off copy, an SDC without driving cells, and a scan
 input whose earliest arrival is 20 ps sooner.
 
 Some figures rest on the SRAMs' typical-only views: the timing through the
-macros inside both models (with a 10% derate on the macros), the latest
-core_clk insertion, which ends at an SRAM clock pin, and the static drop.
+macros inside both models (with a 10% derate on the macros), and the static
+drop.

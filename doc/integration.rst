@@ -163,9 +163,9 @@ Pin                    Into                                  Bound       Reason
 
 Each path is bounded by ``set_max_delay -ignore_clock_latency`` with the
 period of the clock it enters, and its hold (removal) check is dropped with
-``set_false_path -hold``. At SS the block's own part of the bound, from the pin
-to the synchronizers, leaves 589.8 ps to ``core_rst_n`` and between 542.8 and
-603.1 ps to the lane resets (``make handoff``, routed design of run 06).
+``set_false_path -hold``. In sign-off of run 09 the worst of these bounds at
+SS left 598.0 ps (``lane3_rst_n`` into the core's lane 3 synchronizer), so
+the top has most of each period for its own reset distribution.
 
 In functional timing the top must also hold ``scan_en`` and ``test_mode`` at 0
 by case analysis. In scan shift both are 1 and one scan clock drives all six
@@ -215,7 +215,7 @@ The supplies VDD and VSS are the block's M7 straps, 0.544 um wide and running
 north to south over the core, 19 of each net at a pitch of 10.8 um. The chip's
 M8 and M9 grid must cross them and connect to every strap. The static drop
 allowed inside the block is 3% of the supply per rail, and the chip's own grid
-adds to it. In run 06 the block's own drop was 0.76% on VDD and 0.83% on VSS.
+adds to it. In run 09 the block's own drop was 0.60% on VDD and 0.63% on VSS.
 
 Hand-off views
 --------------

@@ -241,3 +241,11 @@ traced. The platform's delay cells, which
 the dont-use list bars, would take fewer cells: replayed after run 06's tree,
 hold repair with them free added 1,647 cells against 3,784. That was not
 tried in a build.
+
+Afterwards
+----------
+
+The whole sign-off of this flow ran in run 09, after the totals fix in the RTL
+and with a clock buffer of its own for each SRAM. The totals fix moved the
+placement, and that build has 3,730 hold buffers, 29% fewer than run 06's
+5,290, with hold met at +6.5 ps (func and shift at FF) and SIGNOFF PASS.

@@ -10,43 +10,98 @@ estimator measures the remaining mismatch from snapshots held in eight SRAMs
 and steps the corrections. An AHB-Lite slave on a 300 MHz clock holds the
 settings.
 
-![Routed layout, run 06](doc/layout_final.png)
+![Routed layout, run 10](doc/layout_final.png)
 
-The routed design passed a whole sign-off run at both corners in both modes
-(SIGNOFF PASS, run 06), and the project's own target checks pass on it.
+The routed design gives SIGNOFF PASS at both corners in both modes, rebuilt
+from an empty build folder with `make signoff` (run 10, commit 1418177), and its
+figures match those recorded by run 09. The project's own target checks pass
+on the same build.
 
 ## Targets
 
-| Target | Limit | Measured | Made by |
-|---|---|---|---|
-| throughput | 4 samples per core cycle | 4 | bench run `test=workload`, run 06 |
-| latency, FIFO read to port | at most 18 core cycles | 16 (15 for the first half of an entry) | `make latency`, run 06 |
-| setup, every mode and corner | 0 ps or better | +40.7 ps worst (func, SS), TNS 0 | sign-off `slack`, run 06 |
-| hold, every mode and corner | 0 ps or better | +3.0 ps worst (shift, FF) | sign-off `slack`, run 06 |
-| lane spread | 50 ps per lane, SS and FF | 3.9 to 7.0 ps | `make lane-spread`, run 06 |
-| core_clk tree | insertion 350 ps, skew 80 ps (SS) | 281.2 ps, 39.9 ps | `make clock-tree`, run 06 |
-| starting utilization | 56% | 55.65% | `make check-floorplan`, run 06 |
-| size | about 50,000 placed cells | 48,915 with `FIR_TAPS` = 6 | runs 03 and 06 |
-| SLVT share | at most 35% of cells | 7.8% | `make slvt-share`, run 06 |
-| static IR drop | 3% per rail | 0.76% on VDD, 0.83% on VSS | sign-off `ir`, run 06 |
-| routing layers | M1 to M7 | signal M2 to M7, grid to M7 | sign-off `routing`, run 06 |
-| scan | full scan, 8 chains | 10,429 flops, chains of 1,301 to 1,304, shift simulation passes | `make scan-shift`, run 06 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | `make signoff`, run 06 |
+Each figure comes from run 10, the clean rebuild at commit 1418177. Run 09,
+at the same commit and built at 6 threads, recorded the same figures.
 
-The SRAM figures (timing through the macros, their power and the IR drop) rest
-on the kit's typical-only abstract views and are estimates. Run records and
-the table of runs are in [runs/](runs/index.rst).
+| Target | Limit | Measured | Made by | Run, commit |
+|---|---|---|---|---|
+| throughput | 4 samples per core cycle | 4 | bench run `test=workload` | 10, 1418177 |
+| latency, FIFO read to port | at most 18 core cycles | 16 (15 for the first half of an entry) | `make latency` | 10, 1418177 |
+| setup, every mode and corner | 0 ps or better | +33.3 ps worst (func, SS), TNS 0 | sign-off `slack` | 10, 1418177 |
+| hold, every mode and corner | 0 ps or better | +6.5 ps worst (func and shift, FF) | sign-off `slack` | 10, 1418177 |
+| lane spread | 50 ps per lane, SS and FF | 3.3 to 7.1 ps | `make lane-spread` | 10, 1418177 |
+| core_clk tree | insertion 350 ps, skew 80 ps (SS) | 313.9 ps, 72.8 ps | `make clock-tree` | 10, 1418177 |
+| starting utilization | 56% | 55.70% | `make check-floorplan` | 10, 1418177 |
+| die area | at most 22,063 um2 | 22,062.6 um2 (210.06 x 105.03 um) | sign-off `goals` | 10, 1418177 |
+| size | about 50,000 placed cells | 48,745 before the clock tree, 53,232 routed, `FIR_TAPS` = 6 | flow log, sign-off `size`; taps chosen in run 03 | 10, 1418177 |
+| SLVT share | at most 35% of cells | 9.8% | `make slvt-share` | 10, 1418177 |
+| static IR drop | 3% per rail | 0.60% on VDD, 0.63% on VSS (estimate) | sign-off `ir` | 10, 1418177 |
+| routing layers | M1 to M7 | signal M2 to M7, grid to M7 | sign-off `routing` | 10, 1418177 |
+| scan | full scan, 8 chains | 10,429 flops, chains of 1,301 to 1,304, shift simulation passes | `make scan-shift` | 10, 1418177 |
+| coverage | 90% lines and branches | 99.3% of lines, 98.9% of branches | sign-off `coverage` | 10, 1418177 |
+| mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | sign-off `mutants` | 10, 1418177 |
+| bench time | 40 s for the 12 runs | 26.2 s | sign-off `bench` | 10, 1418177 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `make signoff` | 10, 1418177 |
+
+The SRAM figures (timing through the macros, their power and the IR drop)
+rest on the kit's typical-only abstract views and are estimates. Run records
+and the table of runs are in [runs/](runs/index.rst). Run 08 rebuilt the
+earlier design of run 06 from an empty build folder and matched it to the last
+digit.
+
+## Equivalence
+
+The RTL is proved equal to the synthesized netlist, and that netlist to the
+placed and to the routed one, each step a full proof of the equivalence
+checker (`make equivalence`, `make equivalence-place`,
+`make equivalence-final`). Sign-off's own `equiv` check proves the routed
+netlist against the synthesized one again. Its `rtl` check is not a full
+proof: 2,017 of its 32,649 compare points rest on 64 random runs of 20,000
+cycles, and the first step above covers them. The proofs leave out the scan
+path (held off, and checked by the scan shift simulation), the SRAMs'
+insides (compared at their pins), the reset sequence (registers are matched
+from any state) and the clock-domain crossings. The specification's
+verification section gives the details.
+
+## Known weaknesses and open items
+
+- Two mutants survive. The lane read side's settle compare
+  (`u_align.settle_q[2]`, `tiadc_lane_align.sv:211`) takes the write pointer
+  one cycle early, which only moves where lane 2 starts, a place that the
+  interface leaves open; the fourth cycle is a settling margin that a
+  zero-delay simulation cannot show. The totals' item counter
+  (`tiadc_est_totals.sv:67`) only matters while a store runs, so the mutant is
+  equivalent to the design, but the sign-off proof times out. The arguments
+  are in the specification's verification section.
+- If core_clk is stopped during a core access and restarts more than two
+  hclk cycles after a bus reset, the first core access after the reset can
+  take the abandoned access's answer. The interface asks for core_clk to run,
+  or to restart within two hclk cycles, before that access.
+- Uncovered branches: three of the estimator's state machine (a capture that
+  ends without a snapshot, loss of alignment during the flush, and the
+  default arm), the core address decode's default branch (the bus side never
+  sends an unmapped address to the core) and the reset synchronizers' test
+  bypass.
+- The bench takes 26.2 s, under the 40 s limit but over the 15 s aim.
+- The core_clk tree has 7 ps of its 80 ps skew budget left: the tree builder
+  leaves the 64 read registers of one snapshot SRAM on a single net, the
+  latest sink of the tree (run 09 record).
+- Hold repair still adds 3,730 buffers, most for the shift mode between the
+  short lane and bus trees and the long core_clk tree (run 07 record).
+- The Liberty models leave out exceptions written with `-to` or `-through`,
+  so the top must repeat the reset bounds (integration notes).
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the floorplan and clocking.
+- `doc/plan.rst`: the specification, with the floorplan, clocking and
+  verification.
 - `doc/interface.rst`: ports, registers and every collision's outcome.
 - `doc/design_review.rst`: the review findings and what covers each.
-- `doc/integration.rst`: what the chip must provide, the pin order, and the
-  hand-off set.
+- `doc/integration.rst`: clocks, resets, exceptions, scan, power, the pin
+  order and the hand-off set.
 
-The RTL is frozen at commit 32fe4ef, with a core of 205.74 x 102.87 um and a
-die of 210.06 x 105.03 um.
+The RTL was frozen at commit 32fe4ef with a core of 205.74 x 102.87 um and a
+die of 210.06 x 105.03 um. One fix has gone in since (commit a937d80, the
+totals' update against a clear), and the outline stays.
 
 ## Building and testing
 
@@ -59,11 +114,12 @@ with the RTL, and the early sign-off of the placed design.
 
 `make signoff` rebuilds the routed design and the hand-off views, runs the
 project's target checks (lane spread, clock tree, SLVT share, utilization,
-floorplan, latency, four-state, scan shift on the final netlist) and then the
-whole sign-off. Other targets: `make synth`, `make place`, `make final`,
+floorplan, latency, four-state, equivalence of the routed netlist, scan shift
+on the final netlist) and then the whole sign-off, about 50 minutes from an
+empty build folder at 8 threads. Other targets: `make synth`, `make place`, `make final`,
 `make gds`, `make handoff`, `make check-handoff`, `make release-views` (copies
-new hand-off views into `views/`), `make targets`, `make picture`,
-`make fir-sweep`, and a self-test for each own check (`latency-selftest`, `xcheck-selftest`,
+new hand-off views into `views/`), `make targets`, `make hold-breakdown`,
+`make picture`, `make final-picture`, `make fir-sweep`, and a self-test for each own check (`latency-selftest`, `xcheck-selftest`,
 `scan-shift-selftest`, `flow-selftest`, `backend-selftest`,
 `handoff-selftest`).
 

@@ -39,8 +39,8 @@ at the same commit and built at 6 threads, recorded the same figures.
 | scan | full scan, 8 chains | 10,429 flops, chains of 1,301 to 1,304, shift simulation passes | `make scan-shift` | 10, 1418177 |
 | coverage | 90% lines and branches | 99.3% of lines, 98.9% of branches | sign-off `coverage` | 10, 1418177 |
 | mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | sign-off `mutants` | 10, 1418177 |
-| bench time | 40 s for the 12 runs | 26.2 s | sign-off `bench` | 10, 1418177 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | `make signoff` | 10, 1418177 |
+| bench time | 40 s for the 12 runs | 22.5 s (26.2 s in run 09, under more load) | sign-off `bench` | 10, 1418177 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (record included) | `make signoff` | 10, 1418177 |
 
 The SRAM figures (timing through the macros, their power and the IR drop)
 rest on the kit's typical-only abstract views and are estimates. Run records
@@ -81,7 +81,7 @@ verification section gives the details.
   default arm), the core address decode's default branch (the bus side never
   sends an unmapped address to the core) and the reset synchronizers' test
   bypass.
-- The bench takes 26.2 s, under the 40 s limit but over the 15 s aim.
+- The bench takes 22 to 26 s, under the 40 s limit but over the 15 s aim.
 - The core_clk tree has 7 ps of its 80 ps skew budget left: the tree builder
   leaves the 64 read registers of one snapshot SRAM on a single net, the
   latest sink of the tree (run 09 record).
@@ -111,7 +111,7 @@ sign-off checks that need only the sources (`lock`, `design`, `bench`,
 self-tests, synthesis and its equivalence with the RTL, placement with its
 integrity checks, the floorplan and scan target check, equivalence of the
 placed netlist with the synthesized one, and the early sign-off of the placed
-design. On a clean clone at 8 threads it took 18.4 minutes (commit b33d2ae,
+design. On a clean clone at 8 threads it took 13.6 minutes (commit eff18bf,
 beside a sign-off run).
 
 `make signoff` rebuilds the routed design and the hand-off views, runs the

@@ -249,8 +249,9 @@ The abstract, the two models and the pin order are also kept in the
 repository, in ``views/``, and each file's first line names ``make handoff``.
 They must equal what ``make handoff`` builds, which the sign-off configuration
 compares. After a new layout, ``make release-views`` builds and checks the
-hand-off set and copies these four in. The released copies come from run 09.
-Two builds of the hand-off set from the same layout gave byte-identical views.
+hand-off set and copies these four in. The copies in ``views/`` come from
+run 09, and the build of release 1.0 (run 11, tag ``v1.0``) rebuilt them byte
+for byte, as run 10 had.
 
 The checks of ``make handoff`` (and ``make check-handoff``) are:
 

@@ -21,6 +21,7 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
 08     run 06 rebuilt from empty   sign-off     +40.7     0         +3.0       0         0      8,504        55,024
 09     closed design, recorded     sign-off     +33.3     0         +6.5       0         0      8,352        53,232
 10     clean rebuild of run 09     sign-off     +33.3     0         +6.5       0         0      8,352        53,232
+11     release 1.0, --release      sign-off     +33.3     0         +6.5       0         0      8,352        53,232
 =====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
@@ -31,8 +32,8 @@ Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_committed_flow.rst``,
 ``05_routed_first_signoff.rst``, ``06_signoff_pass.rst``,
 ``07_hold_repair.rst``, ``08_rebuild_run06.rst``, ``09_closure_record.rst``,
-``10_clean_rebuild.rst``. Runs 05 to 10 give sign-off's figures with
-extracted parasitics. The DRC column of runs 05, 06 and 08 to 10 counts judged markers (about
+``10_clean_rebuild.rst``, ``11_release.rst``. Runs 05 to 11 give sign-off's figures with
+extracted parasitics. The DRC column of runs 05, 06 and 08 to 11 counts judged markers (about
 24,000 more lie in rules that stock blocks break too), and that of run 07
 the router's own rule violations.
 ``signoff.csv`` holds the main figures of run 09.

@@ -10,43 +10,73 @@ estimator measures the remaining mismatch from snapshots held in eight SRAMs
 and steps the corrections. An AHB-Lite slave on a 300 MHz clock holds the
 settings.
 
-![Routed layout, run 10](doc/layout_final.png)
+![Routed layout, release 1.0 (run 11)](doc/layout_final.png)
 
-The routed design gives SIGNOFF PASS at both corners in both modes, rebuilt
-from an empty build folder with `make signoff` (run 10, commit 1418177), and its
-figures match those recorded by run 09. The project's own target checks pass
-on the same build.
+Release 1.0 (commit d75eda3, tag `v1.0`) gives SIGNOFF PASS under the
+release bars at both corners in both modes, built from a clean clone into an
+empty build folder with `make signoff SIGNOFF_ARGS=--release` (run 11). The
+project's own target checks pass on the same build.
 
 ## Targets
 
-Each figure comes from run 10, the clean rebuild at commit 1418177. Run 09,
-at the same commit and built at 6 threads, recorded the same figures.
+Each figure comes from run 11, the release build of commit d75eda3. Runs 09
+and 10 built the same layout from commit 1418177 and gave the same figures.
 
 | Target | Limit | Measured | Made by | Run, commit |
 |---|---|---|---|---|
-| throughput | 4 samples per core cycle | 4 | bench run `test=workload` | 10, 1418177 |
-| latency, FIFO read to port | at most 18 core cycles | 16 (15 for the first half of an entry) | `make latency` | 10, 1418177 |
-| setup, every mode and corner | 0 ps or better | +33.3 ps worst (func, SS), TNS 0 | sign-off `slack` | 10, 1418177 |
-| hold, every mode and corner | 0 ps or better | +6.5 ps worst (func and shift, FF) | sign-off `slack` | 10, 1418177 |
-| lane spread | 50 ps per lane, SS and FF | 3.3 to 7.1 ps | `make lane-spread` | 10, 1418177 |
-| core_clk tree | insertion 350 ps, skew 80 ps (SS) | 313.9 ps, 72.8 ps | `make clock-tree` | 10, 1418177 |
-| starting utilization | 56% | 55.70% | `make check-floorplan` | 10, 1418177 |
-| die area | at most 22,063 um2 | 22,062.6 um2 (210.06 x 105.03 um) | sign-off `goals` | 10, 1418177 |
-| size | about 50,000 placed cells | 48,745 before the clock tree, 53,232 routed, `FIR_TAPS` = 6 | flow log, sign-off `size`; taps chosen in run 03 | 10, 1418177 |
-| SLVT share | at most 35% of cells | 9.8% | `make slvt-share` | 10, 1418177 |
-| static IR drop | 3% per rail | 0.60% on VDD, 0.63% on VSS (estimate) | sign-off `ir` | 10, 1418177 |
-| routing layers | M1 to M7 | signal M2 to M7, grid to M7 | sign-off `routing` | 10, 1418177 |
-| scan | full scan, 8 chains | 10,429 flops, chains of 1,301 to 1,304, shift simulation passes | `make scan-shift` | 10, 1418177 |
-| coverage | 90% lines and branches | 99.3% of lines, 98.9% of branches | sign-off `coverage` | 10, 1418177 |
-| mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | sign-off `mutants` | 10, 1418177 |
-| bench time | 40 s for the 12 runs | 22.5 s (26.2 s in run 09, under more load) | sign-off `bench` | 10, 1418177 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed (record included) | `make signoff` | 10, 1418177 |
+| throughput | 4 samples per core cycle | 4 | bench run `test=workload` | 11, d75eda3 |
+| latency, FIFO read to port | at most 18 core cycles | 16 (15 for the first half of an entry) | `make latency` | 11, d75eda3 |
+| setup, every mode and corner | 0 ps or better | +33.3 ps worst (func, SS), TNS 0 | sign-off `slack` | 11, d75eda3 |
+| hold, every mode and corner | 0 ps or better | +6.5 ps worst (func and shift, FF) | sign-off `slack` | 11, d75eda3 |
+| lane spread | 50 ps per lane, SS and FF | 3.3 to 7.1 ps | `make lane-spread` | 11, d75eda3 |
+| core_clk tree | insertion 350 ps, skew 80 ps (SS) | 313.9 ps, 72.8 ps | `make clock-tree` | 11, d75eda3 |
+| starting utilization | 56% | 55.70% | `make check-floorplan` | 11, d75eda3 |
+| die area | at most 22,063 um2 | 22,062.6 um2 (210.06 x 105.03 um) | sign-off `goals` | 11, d75eda3 |
+| size | about 50,000 placed cells | 48,745 before the clock tree, 53,232 routed, `FIR_TAPS` = 6 | flow log, sign-off `size`; taps chosen in run 03 | 11, d75eda3 |
+| SLVT share | at most 35% of cells | 9.8% | `make slvt-share` | 11, d75eda3 |
+| static IR drop | 3% per rail | 0.60% on VDD, 0.63% on VSS (estimate) | sign-off `ir` | 11, d75eda3 |
+| routing layers | M1 to M7 | signal M2 to M7, grid to M7 | sign-off `routing` | 11, d75eda3 |
+| scan | full scan, 8 chains | 10,429 flops, chains of 1,301 to 1,304, shift simulation passes | `make scan-shift` | 11, d75eda3 |
+| coverage | 90% lines and branches | 99.3% of lines, 98.9% of branches | sign-off `coverage` | 11, d75eda3 |
+| mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | sign-off `mutants` | 11, d75eda3 |
+| bench time | 40 s for the 12 runs | 21.0 s (22.5 s in run 10, 26.2 s in run 09, with the machine's load) | sign-off `bench` | 11, d75eda3 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks passed (record included) | `make signoff` | 11, d75eda3 |
 
 The SRAM figures (timing through the macros, their power and the IR drop)
 rest on the kit's typical-only abstract views and are estimates. Run records
 and the table of runs are in [runs/](runs/index.rst). Run 08 rebuilt the
 earlier design of run 06 from an empty build folder and matched it to the last
 digit.
+
+## Release 1.0
+
+Release 1.0 is commit d75eda3, tagged `v1.0`. Run 11 built it from a clean
+clone into an empty build folder at 8 threads and gave
+`SIGNOFF PASS tiadc_corrector: 30 passed; not applicable: frozen, antenna,
+levels, faults` with the release bars, under which nothing may be pending.
+The hand-off views that it rebuilt equal those in `views/`.
+
+Closed: function, coverage and mutants; setup and hold in both modes at SS and
+FF; every limit in the targets table; DRC, LVS, IR drop and routing; the
+hand-off set (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDCs with a reason
+for each exception, pin order) with its checks. Nothing stands in
+`signoff/pending` or `tb/pending`.
+
+Open, each with its reason:
+
+- Timing, power and IR figures through the SRAMs are estimates, because the
+  kit's SRAM views are typical-only abstracts.
+- Sign-off's `rtl` check leaves 2,005 of 32,649 compare points (run 11) to
+  random cycles. The full proof of the same step by the equivalence checker
+  covers them. No proof covers the scan path, the SRAMs' insides, the reset
+  sequence or the crossings (see Equivalence).
+- Two mutants survive, with the arguments given below.
+- The known weaknesses below stay as they are in this release.
+
+To rebuild it, check out `v1.0`, point `build/` at an empty folder and run
+`make signoff SIGNOFF_ARGS=--release THREADS=8` (44 minutes with `make -j 4`
+in run 11). The views land in `build/handoff/`; `make handoff` builds them
+alone.
 
 ## Equivalence
 
@@ -81,7 +111,7 @@ verification section gives the details.
   default arm), the core address decode's default branch (the bus side never
   sends an unmapped address to the core) and the reset synchronizers' test
   bypass.
-- The bench takes 22 to 26 s, under the 40 s limit but over the 15 s aim.
+- The bench takes 21 to 26 s for its twelve runs, under the 40 s limit.
 - The core_clk tree has 7 ps of its 80 ps skew budget left: the tree builder
   leaves the 64 read registers of one snapshot SRAM on a single net, the
   latest sink of the tree (run 09 record).
@@ -89,6 +119,8 @@ verification section gives the details.
   short lane and bus trees and the long core_clk tree (run 07 record).
 - The Liberty models leave out exceptions written with `-to` or `-through`,
   so the top must repeat the reset bounds (integration notes).
+- `make final-picture` failed once in run 11 with the layout viewer exiting
+  non-zero and no message, and passed when run again.
 
 ## Documents
 
@@ -117,8 +149,8 @@ beside a sign-off run).
 `make signoff` rebuilds the routed design and the hand-off views, runs the
 project's target checks (lane spread, clock tree, SLVT share, utilization,
 floorplan, latency, four-state, equivalence of the routed netlist, scan shift
-on the final netlist) and then the whole sign-off, about 50 minutes from an
-empty build folder at 8 threads. Other targets: `make synth`, `make place`, `make final`,
+on the final netlist) and then the whole sign-off, 44 minutes from an
+empty build folder at 8 threads with `make -j 4` (run 11). Other targets: `make synth`, `make place`, `make final`,
 `make gds`, `make handoff`, `make check-handoff`, `make release-views` (copies
 new hand-off views into `views/`), `make targets`, `make hold-breakdown`,
 `make picture`, `make final-picture`, `make fir-sweep`, and a self-test for each own check (`latency-selftest`, `xcheck-selftest`,

@@ -143,8 +143,9 @@ sign-off checks that need only the sources (`lock`, `design`, `bench`,
 self-tests, synthesis and its equivalence with the RTL, placement with its
 integrity checks, the floorplan and scan target check, equivalence of the
 placed netlist with the synthesized one, and the early sign-off of the placed
-design. On a clean clone at 8 threads it took 13.6 minutes (commit eff18bf,
-beside a sign-off run).
+design. On a clean clone at 8 threads it took 17.7 minutes (commit 1bf83ff,
+with the distribution's Python and its packages; 13.6 minutes at commit
+eff18bf).
 
 `make signoff` rebuilds the routed design and the hand-off views, runs the
 project's target checks (lane spread, clock tree, SLVT share, utilization,

@@ -93,7 +93,7 @@ Not run or not clean
 
 ``make final-picture`` failed once after the run, with the layout viewer
 exiting non-zero after it had read the DEF and no message in its log. The
-same command then passed twice and wrote the picture below; the cause was
+same command then passed in seven reruns and wrote the picture below; the cause was
 not found.
 
 .. image:: images/run11_release.png

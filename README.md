@@ -120,7 +120,7 @@ verification section gives the details.
 - The Liberty models leave out exceptions written with `-to` or `-through`,
   so the top must repeat the reset bounds (integration notes).
 - `make final-picture` failed once in run 11 with the layout viewer exiting
-  non-zero and no message, and passed when run again.
+  non-zero and no message, and passed in seven reruns.
 
 ## Documents
 

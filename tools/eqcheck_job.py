@@ -26,6 +26,9 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
+    parser.add_argument("--paired", action="store_true",
+                        help="compare register by register in one sweep that lists every point that differs")
+    parser.add_argument("--report", help="JSON report")
     args = parser.parse_args()
 
     golden_x = "free"
@@ -44,7 +47,7 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.lib)}",
-        "mode: replace",
+        "registers: paired" if args.paired else "mode: replace",
         f"golden_x: {golden_x}",
         f"coarse_cells: {'false' if args.gate_golden else 'true'}",
         f"clock: {quoted(args.clock)}",
@@ -58,6 +61,10 @@ def main():
         lines.append("constants: {" + ", ".join(f"{port}: {value}" for port, value in pairs) + "}")
     if args.hints:
         lines.append(f"hints: {quoted(args.hints)}")
+    if args.paired:
+        lines.append("search: points")
+    if args.report:
+        lines.append(f"report_json: {args.report}")
     lines.append(f"threads: {args.threads}")
     lines.append(f"budget_wall_s: {args.budget}")
     print("\n".join(lines))

@@ -98,6 +98,26 @@ $(EQUIV_FINAL_STAMP): $(FINAL_NETLIST) $(NETLIST)
 	@grep -h "Verdict" $(EQ_ROOT)/final/eqcheck.log
 	@touch $@
 
+# Registers that an ECO changes
+# The 1.0 netlist, given the new registers unconnected, is compared with the
+# patched netlist register by register, in one sweep over all points. eqcheck
+# ends with exit 2 (points left) and lists each point that differs.
+ifdef ECO_START
+$(ECO_REGISTERS): $(NETLIST) $(ECO_BASE_NETLIST) tools/eco_registers.py tools/eqcheck_job.py
+	@echo "eqcheck: $(EQ_ROOT)/changed, log in eqcheck.log there"
+	@rm -rf $(EQ_ROOT)/changed
+	@mkdir -p $(EQ_ROOT)/changed/in
+	@cp $(SYNTH_DIR)/reference.v.boxes $(EQ_ROOT)/changed/in/
+	@python3 tools/eco_registers.py golden --old $(ECO_BASE_NETLIST) --new $(NETLIST) > $(EQ_ROOT)/changed/in/release.v
+	@cp $(NETLIST) $(EQ_ROOT)/changed/in/patched.v
+	@python3 tools/eqcheck_job.py --top $(TOP) --golden in/release.v --candidate in/patched.v \
+	  --boxes in/reference.v.boxes --gate-golden --paired --report report.json \
+	  $(EQ_CLOCKS) $(EQ_LIBS) --threads $(THREADS) --budget 900 > $(EQ_ROOT)/changed/job.yaml
+	@cd $(EQ_ROOT)/changed && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; test $$? -eq 2; } \
+	  || { tail -20 $(EQ_ROOT)/changed/eqcheck.log; exit 1; }
+	@python3 tools/eco_registers.py changed --report $(EQ_ROOT)/changed/report.json > $@
+endif
+
 # Layout pictures, drawn by OpenROAD from a stage's DEF
 LAYOUT_VIEWER = QT_QPA_PLATFORM=offscreen openroad -exit
 
@@ -109,6 +129,9 @@ LATENCY_SIM = $(PROJECT_SIM) --top tiadc_latency_tb $(LATENCY_SOURCES)
 LATENCY_SELFTEST_SIM = $(LATENCY_SIM) +latency_limit=$(LATENCY_SELFTEST_LIMIT)
 XCHECK_SIM = $(PROJECT_SIM) --top tiadc_xcheck_tb $(XCHECK_SOURCES)
 XCHECK_SELFTEST_SIM = $(XCHECK_SIM) +skip_core_reset
+
+# The testbench, one case at a time
+BENCH_SIM = $(POPPY) sim --threads 2 --build-threads 2 --timescale 1ns/1ps --top tiadc_tb
 
 # Scan shift simulation on a netlist, the PDK's cells without their timing
 SCAN_SIM = $(PROJECT_SIM) -nospecify --top tiadc_scan_shift_tb

@@ -22,6 +22,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 CLOCK_PORTS := core_clk fwd_clk0 fwd_clk1 fwd_clk2 fwd_clk3 hclk
 SDC_FUNC := constraints/$(TOP)_func.sdc
 SDC_SHIFT := constraints/$(TOP)_shift.sdc
+CONSTRAINTS_DIR := constraints
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 # Results
@@ -72,6 +73,7 @@ $(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
 include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
+include flow/eco.mk
 include tests/tests.mk
 include tests/scan.mk
 include tools/tools.mk
@@ -100,8 +102,20 @@ ci:
 	@THREADS=$(THREADS) scripts/ci.sh
 
 # Whole sign-off of the routed design, with the project's own target checks
+# signoff-layout signs off the layout of this build folder. make signoff
+# signs off release 1.0 and then the ECO of release 1.1, which starts from
+# 1.0's layout.
 SIGNOFF_ARGS ?=
 
-signoff: gds handoff targets check-floorplan latency xcheck equivalence equivalence-final
+.PHONY: signoff-layout
+
+signoff-layout: gds handoff targets check-floorplan latency xcheck equivalence equivalence-final
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) THREADS=$(THREADS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+ifdef ECO_START
+signoff: signoff-layout
+else
+signoff: signoff-layout
+	+$(ECO_MAKE) signoff-layout
+endif

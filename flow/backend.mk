@@ -29,8 +29,30 @@ $(BACKEND_DIR)/cts.sha256: $(PNR_DIR)/place.odb flow/cts.tcl $(BACKEND_COMMON) F
 $(BACKEND_DIR)/route.sha256: $(BACKEND_DIR)/cts.odb flow/route.tcl $(BACKEND_COMMON) FORCE
 	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
 
+# In an ECO build the routed database comes from the ECO stage, which starts
+# from 1.0's (ECO_START) and takes the patched netlist against 1.0's.
+ifdef ECO_START
+BACKEND_SCRIPT_final := flow/eco.tcl
+ECO_BASE_NETLIST := $(dir $(ECO_START))../synth/$(TOP).v
+ECO_CONES := $(BACKEND_DIR)/eco_cones.tcl
+ECO_REGISTERS := $(BUILD)/eqcheck/changed/registers.txt
+LAYOUT_ENV += ECO_START=$(ECO_START) ECO_START_CHAINS=$(ECO_START_CHAINS) SDC_SHIFT=$(SDC_SHIFT)
+
+.PHONY: cones
+cones: $(ECO_CONES)
+
+$(ECO_CONES): $(NETLIST) $(ECO_REGISTERS) flow/eco_cones.tcl flow/config.tcl flow/setup.tcl flow/util.tcl
+	@mkdir -p $(@D)
+	$(LAYOUT_ENV) ECO_REGISTERS=$(ECO_REGISTERS) $(PNR) flow/eco_cones.tcl > $(BACKEND_DIR)/eco_cones.log 2>&1 \
+	  || { tail -20 $(BACKEND_DIR)/eco_cones.log; exit 1; }
+	@grep -h "^eco cones" $(BACKEND_DIR)/eco_cones.log
+
+$(BACKEND_DIR)/final.sha256: $(ECO_START) $(ECO_CONES) flow/eco.tcl $(BACKEND_COMMON) FORCE
+	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
+else
 $(BACKEND_DIR)/final.sha256: $(BACKEND_DIR)/route.odb flow/finish.tcl $(BACKEND_COMMON) FORCE
 	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
+endif
 
 $(BACKEND_DIR)/%.odb: $(BACKEND_DIR)/%.sha256
 	$(LAYOUT_ENV) $(PNR) $(BACKEND_SCRIPT_$*) > $(BACKEND_DIR)/$*.log 2>&1 \

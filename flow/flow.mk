@@ -36,8 +36,12 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(PNR_DIR)/place.odb
 	@test -s $@
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(PLACED_DEF) $(PNR_DIR)/place_scan.odb
-	CHECK_DEF=$(PLACED_DEF) START_DEF=$(PNR_DIR)/place_scan.def $(PNR) scripts/check_floorplan.tcl
+# An ECO build checks its routed design against 1.0's start.
+FLOORPLAN_CHECK_DEF ?= $(PLACED_DEF)
+FLOORPLAN_START ?= $(PNR_DIR)/place_scan
+
+check-floorplan: $(FLOORPLAN_CHECK_DEF) $(FLOORPLAN_START).odb
+	CHECK_DEF=$(FLOORPLAN_CHECK_DEF) START_DEF=$(FLOORPLAN_START).def $(PNR) scripts/check_floorplan.tcl
 
 # Flow checks against broken copies of the placed design
 # Each fault must stop the checks with its own message, and the clean design

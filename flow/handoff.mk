@@ -88,13 +88,13 @@ $(HANDOFF_PINS): $(FINAL_DEF) flow/handoff_pins.tcl
 $(HANDOFF_WORK)/signoff_%.tcl: $(BACKEND_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).spef $(SDC_FUNC) $(SDC_SHIFT) flow/handoff_timing.tcl $(HANDOFF_SESSION)
 	@mkdir -p $(@D)
 	$(HANDOFF_ENV) HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
-	  HANDOFF_SDC=constraints/$(TOP)_$(call handoff_mode,$*).sdc HANDOFF_TIMING=$@ \
+	  HANDOFF_SDC=$(CONSTRAINTS_DIR)/$(TOP)_$(call handoff_mode,$*).sdc HANDOFF_TIMING=$@ \
 	  $(PNR) flow/handoff_timing.tcl > $(@:.tcl=.log) 2>&1 \
 	  || { rm -f $@; tail -20 $(@:.tcl=.log); exit 1; }
 	@grep -h "^handoff" $(@:.tcl=.log)
 
 $(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_WORK)/signoff_%.tcl $(SDC_FUNC) $(SDC_SHIFT) flow/handoff_sdc.tcl
-	tclsh flow/handoff_sdc.tcl $(call handoff_mode,$*) constraints/$(TOP)_$(call handoff_mode,$*).sdc $< $@
+	tclsh flow/handoff_sdc.tcl $(call handoff_mode,$*) $(CONSTRAINTS_DIR)/$(TOP)_$(call handoff_mode,$*).sdc $< $@
 
 $(HANDOFF_WORK)/handoff_%.tcl: $(HANDOFF_DIR)/$(TOP)_%.sdc $(BACKEND_DIR)/final.odb $(HANDOFF_DIR)/$(TOP).spef flow/handoff_timing.tcl $(HANDOFF_SESSION)
 	@mkdir -p $(@D)

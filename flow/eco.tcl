@@ -1,0 +1,623 @@
+# Functional ECO on the routed 1.0 layout
+#
+# We copy the fan-in cones of the changed registers from the patched netlist
+# into 1.0's routed database, sweep the logic that the change leaves without
+# loads, place the new cells in free sites beside their logic while every 1.0
+# cell stays where it is, route the touched nets incrementally and repair only
+# the paths that the new cells make.
+
+source flow/setup.tcl
+source flow/util.tcl
+set backend_dir $build_dir/backend
+set report_dir $backend_dir/reports
+set final_dir $build_dir/final
+set shift_sdc_file $::env(SDC_SHIFT)
+file mkdir $report_dir $final_dir
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+source $backend_dir/eco_cones.tcl
+
+# Timing modes, as in the routing stage
+# 1.0's extracted wires time the nets that the ECO leaves alone.
+set_mode func
+read_sdc $sdc_file
+read_wire_values
+set_propagated_clock [all_clocks]
+set_mode shift
+foreach {scene tag} {shift_slow _SS_ shift_fast _FF_} {
+  set files {}
+  foreach library [get_libs *] {
+    set file [get_property $library filename]
+    if {[string match *$tag* $file] || [string match *fakeram* $file]} {
+      lappend files $file
+    }
+  }
+  define_scene $scene -mode shift -liberty $files
+}
+read_sdc $shift_sdc_file
+set_propagated_clock [all_clocks]
+set_mode func
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers_signal -clock $routing_layers_clock
+set start_spef [file dirname $::env(ECO_START)]/../final/$design.spef
+
+proc worst_slack_at {corner side} {
+  set slacks [lmap path [find_timing_paths -path_delay $side -corner $corner] {get_property $path slack}]
+  return [tcl::mathfunc::min {*}$slacks]
+}
+
+proc report_slacks {stage} {
+  foreach corner {slow fast shift_slow shift_fast} {
+    puts [format "%s, %s: worst setup %.1f ps, worst hold %.1f ps" $stage $corner \
+      [worst_slack_at $corner max] [worst_slack_at $corner min]]
+  }
+}
+
+read_spef $start_spef
+read_mode_constraints $sdc_file $shift_sdc_file
+read_spef $start_spef
+report_slacks "1.0"
+set start_setup [tcl::mathfunc::min {*}[lmap corner {slow fast shift_slow shift_fast} {worst_slack_at $corner max}]]
+
+# Fillers make way for the new cells and come back at the end. The router
+# follows the edits from here on.
+remove_fillers
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -start_incremental
+
+# Pins of every net before the change, to find the nets that it touches
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set start_pins [dict create]
+foreach net [$block getNets] {
+  dict set start_pins [$net getName] [net_pins $net]
+}
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]]} {
+    dict set start_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getPlacementStatus]]
+  }
+}
+
+proc db_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || $net eq ""} {
+    error "no net $name"
+  }
+  return $net
+}
+
+proc db_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || $inst eq ""} {
+    error "no cell $name"
+  }
+  return $inst
+}
+
+# New registers
+set new_registers {}
+foreach entry $eco_registers {
+  lassign $entry name master pins clock
+  if {[$block findInst $name] eq "NULL"} {
+    set inst [odb::dbInst_create $block [find_master $master] $name]
+    lappend new_registers $inst
+  }
+}
+
+# Nets of the cones, and where the nets from outside come from
+# An input port is taken behind its input buffer, because sign-off wants a
+# buffer between every switching input and its logic.
+set eco_index 0
+set net_map [dict create]
+proc eco_net {name} {
+  global net_map eco_index
+  if {![dict exists $net_map $name]} {
+    set net [odb::dbNet_create [ord::get_db_block] "eco_net_[incr eco_index]"]
+    dict set net_map $name $net
+  }
+  return [dict get $net_map $name]
+}
+
+dict for {name source} $eco_sources {
+  if {[lindex $source 0] eq "port"} {
+    set bterm [$block findBTerm [lindex $source 1]]
+    if {$bterm eq "NULL" || $bterm eq ""} {
+      error "no port [lindex $source 1]"
+    }
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      set net [[[lindex $loads 0] findITerm Y] getNet]
+    }
+  } else {
+    lassign $source kind inst_name pin
+    set iterm [[db_inst $inst_name] findITerm $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "no pin $pin on $inst_name, a [[[db_inst $inst_name] getMaster] getName]"
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} {
+      set net [odb::dbNet_create $block "eco_net_[incr eco_index]"]
+      $iterm connect $net
+    }
+  }
+  dict set net_map $name $net
+}
+
+# Cone cells
+set new_cells {}
+foreach entry $eco_cells {
+  lassign $entry name master pins
+  set inst [odb::dbInst_create $block [find_master $master] "eco_cell_[incr eco_index]"]
+  foreach {pin net_name} $pins {
+    [$inst findITerm $pin] connect [eco_net $net_name]
+  }
+  lappend new_cells $inst
+}
+
+# Register inputs
+# The old nets on the changed pins are kept for the sweep below.
+set old_nets {}
+foreach entry $eco_registers {
+  lassign $entry name master pins clock
+  set inst [db_inst $name]
+  foreach {pin net_name} $pins {
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL" && $old ne ""} {
+      lappend old_nets [$old getName]
+      $iterm disconnect
+    }
+    $iterm connect [eco_net $net_name]
+  }
+}
+
+# Scan flops
+# A new flop that has a scan twin is swapped for it here and joins a chain
+# once it is placed. The reset synchronizers' flops have no twin and stay out
+# of the chains, as in 1.0.
+source flow/scan.tcl
+set scan_flops {}
+set registers_now {}
+foreach inst $new_registers {
+  set twin [scan_twin [[$inst getMaster] getName]]
+  if {$twin eq "" || [scan_excluded [$inst getName]]} {
+    lappend registers_now $inst
+    continue
+  }
+  lassign $twin twin_master inverted
+  if {$inverted} {
+    error "[$inst getName]: a flop with a Q output has no ECO scan swap"
+  }
+  set name [$inst getName]
+  set flop [odb::dbInst_create $block [find_master $twin_master] "${name}_scan"]
+  foreach pin {CLK D QN} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL" && $net ne ""} {
+      [$flop findITerm $pin] connect $net
+    }
+  }
+  odb::dbInst_destroy $inst
+  $flop rename $name
+  lappend scan_flops $flop
+  lappend registers_now $flop
+}
+set new_registers $registers_now
+
+# Dead logic
+# A cell whose outputs reach nothing is removed, and then whatever fed only it.
+set removed {}
+proc sweep {net_name} {
+  global removed
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL" || $net eq "" || [$net getBTermCount] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    odb::dbNet_destroy $net
+    return
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    return
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          return
+        }
+      }
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [[$iterm getNet] getName]
+    }
+  }
+  lappend removed [list [$inst getName] [[$inst getMaster] getName]]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    sweep $input
+  }
+}
+foreach net_name [lsort -unique $old_nets] {
+  sweep $net_name
+}
+
+puts "eco: [llength $new_registers] new registers, [llength $new_cells] cone cells, [llength $removed] cells removed"
+
+# Placement
+# Every 1.0 cell is locked, so detailed placement moves only the new cells
+# into the free sites nearest to where their logic pulls them. Repair may
+# size or buffer only what the change made: the other 1.0 cells are
+# dont_touch meanwhile.
+set changed_registers [lmap entry $eco_registers {lindex $entry 0}]
+proc hold_start_cells {hold} {
+  global start_places changed_registers
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_places $name]} {
+      continue
+    }
+    if {[lindex [dict get $start_places $name] 3] eq "PLACED"} {
+      $inst setPlacementStatus [expr {$hold ? "FIRM" : "PLACED"}]
+    }
+    if {$name ni $changed_registers} {
+      $inst setDoNotTouch $hold
+    }
+  }
+}
+
+proc pin_centroid {inst} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq "" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [$neighbour isPlaced]} {
+        set box [$neighbour getBBox]
+        set x [expr {$x + [$box xCenter]}]
+        set y [expr {$y + [$box yCenter]}]
+        incr count
+      }
+    }
+  }
+  return [list $count $x $y]
+}
+
+global_connect
+hold_start_cells 1
+set unplaced [concat $new_registers $new_cells]
+while {[llength $unplaced]} {
+  set waiting {}
+  foreach inst $unplaced {
+    lassign [pin_centroid $inst] count x y
+    if {$count == 0} {
+      lappend waiting $inst
+      continue
+    }
+    $inst setLocation [expr {int($x / $count)}] [expr {int($y / $count)}]
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $waiting] == [llength $unplaced]} {
+    error "[llength $waiting] new cells have no placed neighbour"
+  }
+  set unplaced $waiting
+}
+detailed_placement
+check_placement -verbose
+
+# Clock pins of the new registers
+# A new register hangs on the clock leaf of the nearest old register of the
+# same clock in the patched netlist.
+set new_names [lmap inst $new_registers {$inst getName}]
+foreach inst $new_registers {
+  set clock [lindex [lsearch -inline -index 0 $eco_registers [$inst getName]] 3]
+  set box [$inst getBBox]
+  set leaf ""
+  set nearest ""
+  foreach name [dict get $eco_clock_peers $clock] {
+    set peer [$block findInst $name]
+    if {$peer eq "NULL" || $peer eq "" || $name in $new_names} {
+      continue
+    }
+    set other [$peer getBBox]
+    set distance [expr {abs([$other xCenter] - [$box xCenter]) + abs([$other yCenter] - [$box yCenter])}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+      set leaf [[$peer findITerm CLK] getNet]
+    }
+  }
+  if {$leaf eq ""} {
+    error "no clock leaf for [$inst getName] on $clock"
+  }
+  [$inst findITerm CLK] connect $leaf
+}
+
+# Scan chains
+# Each new scan flop goes into the chain of the nearest flop on its clock tree
+# that has a flop of the same tree before it, between the two, and takes that
+# flop's scan enable. The chain report gets one more flop on that chain.
+proc chain_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return $inst
+    }
+  }
+  return ""
+}
+
+proc chain_port {flop} {
+  set iterm [$flop findITerm SI]
+  for {set count 0} {$count < 10000} {incr count} {
+    set source [chain_source $iterm]
+    if {[string match scan_in* $source]} {
+      return $source
+    }
+    if {$source eq ""} {
+      break
+    }
+    set master [[$source getMaster] getName]
+    if {[string match DLL* $master]} {
+      set iterm [$source findITerm D]
+    } elseif {[string match SDF* $master]} {
+      set iterm [$source findITerm SI]
+    } else {
+      error "scan chain of [$flop getName] passes a $master, [$source getName]"
+    }
+  }
+  error "no scan input behind [$flop getName]"
+}
+
+set chain_added [dict create]
+foreach flop $scan_flops {
+  set root [clock_root [$flop findITerm CLK]]
+  set box [$flop getBBox]
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {$inst ne $flop && [string match SDF* [[$inst getMaster] getName]]} {
+      set other [$inst getBBox]
+      lappend candidates [list [expr {abs([$other xCenter] - [$box xCenter]) + abs([$other yCenter] - [$box yCenter])}] $inst]
+    }
+  }
+  set next ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set inst [lindex $candidate 1]
+    if {[clock_root [$inst findITerm CLK]] ne $root} {
+      continue
+    }
+    set source [chain_source [$inst findITerm SI]]
+    if {$source ne "" && ![string match scan_in* $source] && [string match SDF* [[$source getMaster] getName]]
+        && [clock_root [$source findITerm CLK]] eq $root} {
+      set next $inst
+      break
+    }
+  }
+  if {$next eq ""} {
+    error "no chain on $root for [$flop getName]"
+  }
+  $next setDoNotTouch 0
+  set si [$next findITerm SI]
+  set si_net [$si getNet]
+  $si disconnect
+  [$flop findITerm SI] connect $si_net
+  [$flop findITerm SE] connect [[$next findITerm SE] getNet]
+  $si connect [[$flop findITerm QN] getNet]
+  lappend changed_registers [$next getName]
+  regexp {\[([0-9]+)\]} [chain_port $flop] -> chain
+  dict incr chain_added $chain
+  puts "eco scan: [$flop getName] joins chain $chain ahead of [$next getName]"
+}
+
+set channel [open $::env(ECO_START_CHAINS)]
+set report_lines [split [string trimright [read $channel]] "\n"]
+close $channel
+file mkdir $pnr_dir
+set channel [open $pnr_dir/scan_chains.txt w]
+puts $channel [lindex $report_lines 0]
+foreach line [lrange $report_lines 1 end] {
+  lassign $line chain flops lockups
+  if {[dict exists $chain_added $chain]} {
+    incr flops [dict get $chain_added $chain]
+  }
+  puts $channel [format "%-6d %7d %8d  %s" $chain $flops $lockups [join [lrange $line 3 end] " "]]
+}
+close $channel
+
+# Timing with the new cells
+# The constraints are read again now that the new registers exist. 1.0's
+# nets keep their extracted wires, and the new ones are estimated from their
+# places.
+read_mode_constraints $sdc_file $shift_sdc_file
+read_spef $start_spef
+report_slacks "eco, placed"
+
+# Repair and routing
+# Synthesis left the new nets unbuffered, such as the capture enable of 31
+# registers, so they get the slew and load repair of the routing stage first.
+# Setup repair aims at 1.0's worst setup slack, so that the change does not
+# lower it, and the hold buffers on the new crossings into the core, which
+# the shift mode needs, come out of that margin. Every net whose pins changed
+# since the last route then loses its old wires and is routed again. The
+# first round repairs hold on estimates with the margin of the routing stage;
+# where the extracted wires still miss, a second round repairs on them.
+proc route_changed {} {
+  global routed_pins report_dir
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq [net_pins $net]} {
+      continue
+    }
+    incr count
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $count nets to route"
+  global_route -end_incremental
+  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  set routed_pins [dict create]
+  foreach net [$block getNets] {
+    dict set routed_pins [$net getName] [net_pins $net]
+  }
+}
+
+proc worst_hold {} {
+  return [tcl::mathfunc::min {*}[lmap corner {slow fast shift_slow shift_fast} {worst_slack_at $corner min}]]
+}
+
+define_process_corner -ext_model_index 0 X
+set routed_pins $start_pins
+set setup_margin $start_setup
+set hold_margin 10.0
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+for {set round 1} {$round <= 2} {incr round} {
+  if {$round > 1} {
+    global_route -start_incremental
+    hold_start_cells 1
+  }
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  repair_timing -setup -setup_margin $setup_margin
+  detailed_placement
+  check_placement -verbose
+  hold_start_cells 0
+  route_changed
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $backend_dir/eco_round.spef
+  read_spef $backend_dir/eco_round.spef
+  read_mode_constraints $sdc_file $shift_sdc_file
+  read_spef $backend_dir/eco_round.spef
+  report_slacks "eco, routed, round $round"
+  if {[worst_hold] >= 0.0} {
+    break
+  }
+}
+
+# Fill, as in 1.0's final stage
+set filler_masters {}
+foreach flavor {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+
+# Final checks
+set failures {}
+set antenna_count [check_antennas -report_file $report_dir/final_antennas.rpt]
+puts "antenna violations: $antenna_count"
+if {$antenna_count} {
+  lappend failures "$antenna_count antenna violations"
+}
+drt::check_drc -output_file $report_dir/final_drc.rpt
+set channel [open $report_dir/final_drc.rpt]
+set drc_count [llength [regexp -all -inline -line {^violation type} [read $channel]]]
+close $channel
+puts "router rule violations: $drc_count"
+if {$drc_count} {
+  lappend failures "$drc_count router rule violations"
+}
+
+# What the ECO changed against 1.0
+# The removed cells are written as the sign-off configuration's exceptions
+# to the frozen placement. Fillers are left out of the counts.
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match FILLER* $master]} {
+    continue
+  }
+  if {![dict exists $start_places $name]} {
+    dict incr counts added
+  } elseif {[lindex [dict get $start_places $name] 0] ne $master} {
+    dict incr counts resized
+  } elseif {[lrange [dict get $start_places $name] 1 3] ne [list {*}[$inst getOrigin] [$inst getPlacementStatus]]} {
+    dict incr counts moved
+  }
+}
+set removed_names {}
+dict for {name place} $start_places {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed_names $name
+  }
+}
+dict set counts removed [llength $removed_names]
+puts "eco: cells added [dict get $counts added], removed [dict get $counts removed], resized [dict get $counts resized], moved [dict get $counts moved], fillers aside"
+
+set channel [open $backend_dir/eco_removed.toml w]
+puts $channel "# 1.0 cells that the bus-reset ECO removes, written by flow/eco.tcl"
+puts $channel "\[frozen\]"
+puts $channel "except = \["
+puts $channel "  # logic and hold buffers of the old fan-in cones, left without loads"
+foreach name [lsort -dictionary $removed_names] {
+  puts $channel "  \"[string map {\\ \\\\} $name]\","
+}
+puts $channel "\]"
+close $channel
+
+# Hand-off views of the ECO layout
+write_db $backend_dir/final.odb
+write_def $backend_dir/final.def
+write_def $final_dir/$design.def
+write_verilog -remove_cells [concat $tap_master $filler_masters] $final_dir/$design.v
+
+# Slack on the extracted wires
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final_dir/$design.spef
+read_spef $final_dir/$design.spef
+read_mode_constraints $sdc_file $shift_sdc_file
+read_spef $final_dir/$design.spef
+foreach corner {slow fast shift_slow shift_fast} {
+  foreach side {max min} {
+    puts [format "final, %s: worst %s slack %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] [worst_slack_at $corner $side]]
+  }
+}
+report_checks -path_delay max -group_path_count 1 -corner slow -format end > $report_dir/final_setup.rpt
+report_checks -path_delay min -group_path_count 1 -corner fast -format end > $report_dir/final_hold.rpt
+
+if {[llength $failures]} {
+  error "final checks: [join $failures {, }]"
+}

@@ -40,6 +40,15 @@ run_step floorplan-targets make check-floorplan THREADS=$threads
 run_step equivalence-place make equivalence-place THREADS=$threads
 run_step signoff-early make early-place THREADS=$threads
 
+# Release 1.1: the patched sources, the bus-reset case on both releases' RTL
+# and the sign-off checks of the patched sources. Their coverage and mutants
+# run in make signoff.
+run_step eco-sources make eco-sources
+run_step bus-reset-case make bus-reset-case
+run_step bus-reset-monitor make bus-reset-monitor
+run_step bus-reset-monitor-selftest make bus-reset-monitor-selftest
+run_step signoff-eco-sources make signoff-eco-ci THREADS=$threads
+
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi

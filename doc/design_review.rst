@@ -166,11 +166,80 @@ Second review
      - After a timeout the request and its address and data stay held until
        the core answers or either side resets, and other core accesses get
        ERROR meanwhile. The interface states that a timed-out access may still
-       take effect, and asks for core_clk to run, or to restart within two
-       hclk cycles of a bus reset's release, before the first core access
-       after it, because a later restart can give that access the abandoned
-       access's answer.
+       take effect. Release 1.0 also asked for core_clk to run, or to restart
+       within two hclk cycles of a bus reset's release, before the first core
+       access after it; release 1.1 drops that rule (see the review of the
+       release 1.1 patch below).
      - bench ``test=core_reset`` (core_clk stopped during a write, a second
        access while it is pending, the held write after the restart) and
        ``test=bus_reset`` (core_clk stopped in a read across a bus reset and
        restarted within two hclk cycles, the first read after the release)
+
+Review of the release 1.1 patch
+-------------------------------
+
+The bus-reset patch of release 1.1 was reviewed from the requirements, the
+specification and the patch alone, by a reviewer who had written neither the
+patch nor its bench cases. The review covered resets of each domain alone and
+together, resets in the middle of register, memory and settings traffic and
+of a timed-out access, the first access after each reset, and the crossing
+and its constraints. It found two faults and two risks in the first version
+of the patch. Rows P1 to P4 give them, with the change made and the test that
+shows it. The monitor is ``make bus-reset-monitor``, whose self-test takes
+each change out of a copy of the patched RTL and must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - core_clk stops just before the core takes a settings word, the bus
+       resets and core_clk restarts as the bus side loads its reset settings.
+       At the first core edge the handshake is reset, but the settings copy
+       still loads on the stale request, possibly while the word changes.
+     - fault
+     - The settings copy is taken only while the bus reset is released.
+     - monitor (no settings word taken in reset), self-test ``settings``
+   * - P2
+     - An abandoned access that had reached its execute step when core_clk
+       stopped still writes a correction, starts a capture, clears events or
+       starts a memory read at the first core edge after the restart, long
+       after the bus reset.
+     - fault
+     - Every effect of an access is also gated by the synchronized bus reset,
+       which clears at once, so nothing of an abandoned access happens after
+       the reset is sampled.
+     - monitor (no write or memory read of an abandoned access in reset),
+       self-test ``effect``; bench ``test=bus_reset`` (an abandoned write
+       never lands after the next access)
+   * - P3
+     - A snapshot read abandoned during a capture, then a snapshot read of the
+       next macro in the first cycle after the release, waits for both
+       macros: up to 512 core cycles, 127 of the 128 hclk cycles before the
+       timeout.
+     - risk
+     - Not changed. The interface states the bound of 512 core cycles. At
+       1228.8 MHz it stays inside the timeout, by one hclk cycle in the
+       review's runs; at a slower core_clk the read would get ERROR.
+     - interface, "Accesses across resets"; not in the bench
+   * - P4
+     - A pulse on ``hresetn`` between hclk edges, which the bus side never
+       samples, reset only the core side, which then took the held request
+       again and carried out one write twice.
+     - risk
+     - The core side takes the bus reset as the bus side samples it, from a
+       flop on hclk (``hresetn_q``), so such a pulse reaches neither side.
+     - bench ``test=bus_reset`` (24 pulses during core writes); monitor (no
+       request taken twice), self-test ``glitch``
+
+The review also noted two points that need no change: a reset asserted close
+to a core edge can leave the access state machine partly reset for one cycle,
+as ``core_rst_n`` can in 1.0, and the next edges in reset clear it. It also
+saw, with both releases' RTL, ``ddc_valid`` stay high over wrong frames after
+core_clk had stopped for about 130 hclk cycles while a write timed out. That
+case is outside the patch and was not followed up; it stays open.

@@ -75,6 +75,11 @@ marker) and software sees ``EVENTS[0]`` and, when enabled, ``irq``.
 
 ``core_rst_n`` and the lane resets are asynchronous and may be asserted at any
 time. ``hresetn`` is sampled by hclk and is timed like the other bus inputs.
+From release 1.1 the core side of the bus handshakes takes the sampled bus
+reset as well, through a reset synchronizer of its own, so core_clk may stop
+and restart at any time around a bus reset. Release 1.0 asked for core_clk to
+run, or to restart within two hclk cycles of the release of ``hresetn``,
+before the first core access after a bus reset.
 
 Pins
 ----
@@ -256,8 +261,24 @@ repository, in ``views/``, and each file's first line names ``make handoff``.
 They must equal what ``make handoff`` builds, which the sign-off configuration
 compares. After a new layout, ``make release-views`` builds and checks the
 hand-off set and copies these four in. The copies in ``views/`` come from
-run 09, and the build of release 1.0 (run 11, tag ``v1.0``) rebuilt them byte
-for byte, as run 10 had.
+run 09, and the build of release 1.0 (run 11, commit d75eda3) rebuilt them
+byte for byte, as run 10 had.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's layout changed by a functional ECO (the bus
+reset also resets the core side of the bus handshakes). Its hand-off set is
+built the same way into ``build/eco/handoff/`` by ``make eco-handoff`` and
+kept in ``views/1.1/``; ``make eco-release-views`` copies it in. The abstract
+LEF and the pin order are byte for byte those of release 1.0, because the ECO
+keeps the outline, the pins and every 1.0 cell in place. The port budgets and
+the exceptions that the top must repeat are unchanged. The new path from the
+sampled bus reset into the core's reset synchronizer lies inside the block.
+Chain 7 holds one flop more than in 1.0 (1,302), the sampled bus reset, which
+adds one inversion: in release 1.1 a bit comes out of chain 7 as it was
+shifted in, where release 1.0's chain 7 inverts it. The test patterns must
+follow the release.
 
 The checks of ``make handoff`` (and ``make check-handoff``) are:
 

@@ -21,7 +21,8 @@ lane{k}_ovr                   in    1      fwd_clk{k}   over-range bit, both edg
 ddc_data                      out   64     core_clk     lane k on bits 16k+15 to 16k
 ddc_valid                     out   1      core_clk     ddc_data holds an aligned frame
 hclk                          in    1                   bus clock, 300 MHz
-hresetn                       in    1      hclk         bus reset, active low, synchronous
+hresetn                       in    1      hclk         bus reset, active low, synchronous; sampled
+                                                        on hclk for both sides of the crossings
 hsel, haddr[15:0], htrans,    in           hclk         AHB-Lite address phase
 hwrite, hsize, hready
 hwdata                        in    32     hclk         AHB-Lite write data
@@ -164,11 +165,23 @@ core access that gets no answer               ERROR after 128 hclk cycles; the r
 first hclk cycle after hresetn rises          a transfer is accepted and carried out
 first core cycle after core_rst_n is          the core takes a fresh copy of the settings; a bus
 released                                      access waits for the core and is carried out
-hresetn during a core access                  the access is abandoned; the core finishes it if it had
-                                              started it
-hresetn during a core access with core_clk    core_clk must run, or restart within two hclk cycles of
-stopped                                       the release of hresetn, before the first core access
-                                              after it; after a later restart that access can take the
-                                              abandoned access's answer
+hresetn during a core access                  the access is abandoned. From the hclk edge that samples
+                                              the reset the core side takes no further step of it,
+                                              even with core_clk stopped. A write that the core had
+                                              carried out keeps its effect, any other abandoned access
+                                              is dropped, and no later access gets its answer
+hresetn during a core access with core_clk    the same, whenever core_clk restarts. The next core
+stopped                                       access waits for core_clk like any other and gets ERROR
+                                              after 128 hclk cycles if it does not come back
+snapshot read abandoned by hresetn during a   the first snapshot read after the reset waits for the
+capture                                       abandoned read as well as for its own macro, up to 512
+                                              core cycles (417 ns, 125 hclk cycles at 1228.8 MHz)
+pulse on hresetn between hclk edges           none
 lane reset                                    alignment is lost, EVENTS[0] is set, ``ddc_valid`` falls
 ============================================  ==========================================================
+
+Release 1.0 (commit d75eda3) left the core side of the handshakes to the core
+reset alone. It asked for core_clk to run, or to restart within two hclk
+cycles of the release of ``hresetn``, before the first core access after a bus
+reset, because after a later restart that access could take the abandoned
+access's answer. Release 1.1 drops that rule.

@@ -365,7 +365,19 @@ Each domain has its own active-low reset.
   Resets the register block: settings to their reset values, the holding
   register, and the bus side of the crossings. The core keeps running and
   receives the reset settings through the settings crossing. The slave accepts a
-  transfer in the first hclk cycle after ``hresetn`` rises.
+  transfer in the first hclk cycle after ``hresetn`` rises. From release 1.1
+  the sampled reset (``hresetn_q``) also clears a core_clk reset synchronizer
+  (``u_bus_rst_sync``), which resets the core side of both bus handshakes: the
+  request synchronizers, the access sequence with its acknowledge, and the
+  settings acknowledge. The clear acts at once, and from then on no step of
+  an abandoned access takes effect, not even at the first edge of a core_clk
+  that was stopped: no write, capture start, event clear, memory read or
+  settings transfer. The release comes two core cycles after core_clk runs.
+  The core keeps its settings copy until the next transfer brings the reset
+  values. A new access also waits until a memory read that the reset
+  abandoned has its answer from the unit, so that it cannot take that
+  answer. Because both sides take the sampled reset, a pulse on ``hresetn``
+  between hclk edges reaches neither.
 
 ``lane{k}_rst_n`` (asynchronous, released through a reset synchronizer in each domain)
   Resets lane ``k``'s write side (count, ``marker_seen``, write pointer) while its
@@ -399,6 +411,7 @@ Crossing                               Scheme
 lane FIFO write pointer                Gray pointer through a two-flop synchronizer
 lane FIFO entries                      data qualified by the synchronized pointer
 lane reset into core_clk               reset synchronizer
+bus reset into core_clk (1.1)          reset synchronizer
 core reset seen by hclk                two-flop synchronizer
 bus access, hclk to core_clk           four-phase request with held address and data
 bus access, core_clk to hclk           four-phase acknowledge with held read data
@@ -541,6 +554,57 @@ correction write that landed in the cycle before an update left that total
 holding its old value plus the new item, with no valid slot, which
 ``test=statistics`` shows. The outline stays as frozen.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 changes release 1.0 (commit d75eda3) by one patch, made after
+sign-off as a functional ECO on 1.0's routed layout. The patch
+(``eco/bus_reset.patch``) adds the bus reset's core_clk reset synchronizer and
+its use in ``tiadc_core_regs`` (see Resets), the constraint of the new reset
+path, and the bench's cases of a bus reset with core_clk stopped. ``rtl/``,
+``tb/`` and ``constraints/`` stay 1.0's, so that make still builds and signs
+off 1.0. Make applies the patch to a copy under the build folder and builds
+the copy in a build folder of its own.
+
+We find the changed registers with the equivalence checker rather than by
+hand. The 1.0 netlist, given the new registers unconnected, is compared
+register by register with the netlist synthesized from the patched RTL, in one
+sweep that decides every compare point and lists those that differ. For this
+patch that is 107 registers:
+
+==========================================  =====  =========================================
+Registers                                   Count  Change
+==========================================  =====  =========================================
+``hresetn_q``, ``u_bus_rst_sync`` stages    3      new: the sampled bus reset and its
+                                                   core_clk synchronizer
+request synchronizer stages,                6      reset by the bus reset
+``acc_req_seen_q``, ``set_req_seen_q``
+``state_q``, ``abandoned_q``, ``ack_q``,    6      reset by the bus reset; a new access
+``set_ack_q``                                      waits for an abandoned memory read
+``addr_q``, ``write_q``, ``wdata_q``        31     taken only when no memory read is
+                                                   outstanding
+``settings_q``                              56     taken only while the bus reset is
+                                                   released
+``corr_we``, ``capture_start``,             5      set only while the bus reset is
+``clear_events_q``, ``snap_rd_req``,               released
+``stats_rd_req``
+==========================================  =====  =========================================
+
+The ECO stage copies these registers' fan-in cones from the patched netlist
+into the 1.0 database (register names match, gate and net names do not),
+removes the 1.0 logic that is left without loads, and places the new cells in
+free sites next to their logic with every 1.0 cell locked. It then repairs
+slew, setup and hold on the new cells only, with the other 1.0 cells
+dont_touch, routes the nets whose pins changed and fills. ``hresetn_q``
+becomes a scan flop and joins chain 7, which holds the bus clock's flops,
+next to its nearest flop on that tree. The synchronizer's flops are
+asynchronous-clear flops like those of the other five reset synchronizers, so
+they stay out of the chains. The routed ECO netlist is proved equal to the netlist synthesized from
+the patched RTL by a full proof of the equivalence checker, and that netlist
+to the patched RTL, as for 1.0. The run record of release 1.1 gives the cells
+added, removed and moved, the nets routed again and the timing before and
+after.
+
 Power grid
 ~~~~~~~~~~
 
@@ -677,10 +741,20 @@ A few checks need more than the comparison of frames:
 * Bus reset with core_clk stopped. ``test=bus_reset`` stops core_clk during a
   read of GAIN_1, at times that sweep the core's last cycles before its
   acknowledge, pulses ``hresetn`` and restarts core_clk within two hclk cycles
-  of the release. The core may then acknowledge the abandoned read, and the
-  read of DELAY_3 in the first cycle after the release must still return
-  DELAY_3. This is what the bus side's wait of four cycles after ``hresetn``
-  is for.
+  of the release. The read of DELAY_3 in the first cycle after the release
+  must still return DELAY_3. In release 1.1 the same test then runs 120 more
+  abandoned accesses (``stopped_cases``, also run alone as
+  ``test=bus_reset_stopped``). The abandoned access is a read of GAIN_1, then a
+  write of it, with the stop times swept from 3.3 to 5.3 ns after the request
+  in steps of 0.4 ns. core_clk comes back 0, 1, 2, 3, 5, 20 or 200 hclk cycles
+  after the release, and the read of DELAY_3, a write and its read-back follow.
+  In a third set the read is issued in the first cycle after the release and
+  core_clk comes back 1 to 100 cycles later, while it waits. Every read must
+  return its own register with OKAY. An abandoned write must leave GAIN_1 at
+  its old value or at the written one, and a read 24 core cycles after the
+  next write must still show that write. On 1.0's RTL, 49 of the 120 fail,
+  every one a read of DELAY_3 that returns GAIN_1 with OKAY (``make
+  bus-reset-case``).
 
 Four-state run
 ~~~~~~~~~~~~~~
@@ -745,8 +819,9 @@ RTL to synthesized netlist         sign-off ``rtl``            not a full proof 
 =================================  ==========================  =====================================
 
 Sign-off's own ``rtl`` check proves every output, clock, reset and macro input,
-but leaves 2,017 of its 32,649 compare points (the first that it names lie in
-the branch FIRs) to 64 random runs of 20,000 cycles. The first step of the table
+but leaves 2,005 of its 32,649 compare points in run 11 (the first that it
+names lie in the branch FIRs) to 64 random runs of 20,000 cycles. The number
+moves a little from run to run with the random start. The first step of the table
 proves those points, so the chain from the RTL to the routed netlist is closed
 by proofs.
 
@@ -770,13 +845,11 @@ What these proofs do not cover:
 Not covered
 ~~~~~~~~~~~
 
-If core_clk stops during a core access and restarts later than about two hclk
-cycles after a bus reset, the core may acknowledge the abandoned access while
-the first access after the reset waits, and that access then takes the old
-answer, as a trial outside the bench showed. The interface therefore asks for
-core_clk to run, or to restart within two hclk cycles of the release of
-``hresetn``, before the first core access after a bus reset, and the bench
-restarts it within that time only.
+The bench cannot tell from the ports whether an abandoned write was carried
+out before core_clk stopped, so it accepts either value of the register. Nor
+does it abandon a memory read, or an access other than one to GAIN_1, with
+core_clk stopped, and no access in it waits out the 128-cycle timeout after a
+bus reset.
 
 The ``else`` branch of the core's address decode (``tiadc_core_regs``, the
 default target) cannot be reached from the ports, because the bus side sends

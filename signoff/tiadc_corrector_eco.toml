@@ -87,7 +87,7 @@ reason = "htrans[0] only tells a sequential transfer from a non-sequential one, 
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["core_rst_n", "hresetn", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
+from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
 reason = "test mode bypasses the reset synchronizers, and the tester holds the resets during shift"
 
 # Crossings, functional mode
@@ -106,9 +106,9 @@ reason = "asynchronous resets, asserted at any time and released through reset s
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["hresetn"]
+from = ["hresetn_q"]
 to = ["u_bus_rst_sync.stage*"]
-reason = "the bus reset also resets the core side of the bus handshakes, asserted at once and released through a reset synchronizer on core_clk"
+reason = "the bus reset as the bus side samples it also resets the core side of the bus handshakes, asserted at once and released through a reset synchronizer on core_clk"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -123,3 +123,15 @@ $(BUS_RESET_DIR)/%.result: $(ECO_PATCHED) $(BUS_RESET_MONITOR) FORCE
 	@grep -q "$(BUS_RESET_MESSAGE_$*)" $(BUS_RESET_DIR)/$*.log \
 	  || { echo "bus-reset monitor self-test $*: failed for another reason"; tail -5 $(BUS_RESET_DIR)/$*.log; exit 1; }
 	@grep -m 1 "$(BUS_RESET_MESSAGE_$*)" $(BUS_RESET_DIR)/$*.log | sed 's/^/bus-reset monitor self-test $*: /' | tee $@
+
+# Picture of the cells that the ECO added, with the macros for bearings
+ECO_CELLS_PICTURE := $(ECO_DIR)/backend/eco_cells.png
+
+.PHONY: eco-cells-picture
+
+eco-cells-picture: $(ECO_CELLS_PICTURE)
+
+$(ECO_CELLS_PICTURE): $(ECO_DIR)/final/$(TOP).def $(FINAL_DEF) flow/eco_cells_def.py flow/picture.tcl
+	python3 flow/eco_cells_def.py $(FINAL_DEF) $(ECO_DIR)/final/$(TOP).def $(ECO_DIR)/backend/eco_cells.def
+	PICTURE_DEF=$(ECO_DIR)/backend/eco_cells.def PICTURE=$@ $(LAYOUT_VIEWER) flow/picture.tcl > $(ECO_DIR)/backend/eco_cells_picture.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/backend/eco_cells_picture.log; exit 1; }

@@ -1,7 +1,7 @@
 Run 11: release 1.0, SIGNOFF PASS with the release bars
 =========================================================
 
-Release 1.0 was built from a clean clone of commit d75eda3 (tag ``v1.0``)
+Release 1.0 was built from a clean clone of commit d75eda3
 into an empty build folder, with one command at 8 threads::
 
     make -j 4 signoff SIGNOFF_ARGS=--release THREADS=8

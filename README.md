@@ -66,7 +66,7 @@ Open, each with its reason:
 
 - Timing, power and IR figures through the SRAMs are estimates, because the
   kit's SRAM views are typical-only abstracts.
-- Sign-off's `rtl` check leaves 2,005 of 32,649 compare points (run 11) to
+- Sign-off's `rtl` check left 2,005 of 32,649 compare points (run 11) to
   random cycles. The full proof of the same step by the equivalence checker
   covers them. No proof covers the scan path, the SRAMs' insides, the reset
   sequence or the crossings (see Equivalence).
@@ -85,8 +85,8 @@ placed and to the routed one, each step a full proof of the equivalence
 checker (`make equivalence`, `make equivalence-place`,
 `make equivalence-final`). Sign-off's own `equiv` check proves the routed
 netlist against the synthesized one again. Its `rtl` check is not a full
-proof: 2,017 of its 32,649 compare points rest on 64 random runs of 20,000
-cycles, and the first step above covers them. The proofs leave out the scan
+proof: in run 11 (release 1.0) 2,005 of its 32,649 compare points rested on 64
+random runs of 20,000 cycles, and the first step above covers them. The proofs leave out the scan
 path (held off, and checked by the scan shift simulation), the SRAMs'
 insides (compared at their pins), the reset sequence (registers are matched
 from any state) and the clock-domain crossings. The specification's
@@ -102,10 +102,23 @@ verification section gives the details.
   (`tiadc_est_totals.sv:67`) only matters while a store runs, so the mutant is
   equivalent to the design, but the sign-off proof times out. The arguments
   are in the specification's verification section.
-- If core_clk is stopped during a core access and restarts more than two
-  hclk cycles after a bus reset, the first core access after the reset can
-  take the abandoned access's answer. The interface asks for core_clk to run,
-  or to restart within two hclk cycles, before that access.
+- Release 1.0 only: if core_clk is stopped during a core access and restarts
+  more than two hclk cycles after a bus reset, the first core access after
+  the reset can take the abandoned access's answer. Its interface asks for
+  core_clk to run, or to restart within two hclk cycles, before that access.
+  Release 1.1 fixes this.
+- Release 1.1: after a bus reset that abandons a snapshot read during a
+  capture, the first snapshot read can wait for both macros, up to 512 core
+  cycles. At 1228.8 MHz that stays inside the bus timeout by about one hclk
+  cycle; at a slower core_clk that read would get ERROR (review finding P3).
+- Release 1.1: the bench cannot tell from the ports whether an abandoned write
+  was carried out before core_clk stopped, so it accepts either value; the
+  bus-reset monitor checks from inside that nothing of an abandoned access
+  happens after the reset. The bench abandons no memory read and no access
+  other than one to GAIN_1 with core_clk stopped.
+- Seen in the review of the 1.1 patch with both releases' RTL and not followed
+  up: after core_clk stopped for about 130 hclk cycles while a core write
+  timed out, `ddc_valid` stayed high over wrong frames.
 - Uncovered branches: three of the estimator's state machine (a capture that
   ends without a snapshot, loss of alignment during the flush, and the
   default arm), the core address decode's default branch (the bus side never

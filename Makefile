@@ -116,6 +116,6 @@ signoff-layout: gds handoff targets check-floorplan latency xcheck equivalence e
 ifdef ECO_START
 signoff: signoff-layout
 else
-signoff: signoff-layout
+signoff: signoff-layout $(ECO_PATCHED)
 	+$(ECO_MAKE) signoff-layout
 endif

@@ -280,6 +280,21 @@ adds one inversion: in release 1.1 a bit comes out of chain 7 as it was
 shifted in, where release 1.0's chain 7 inverts it. The test patterns must
 follow the release.
 
+The clock trees are 1.0's with the new flops on their leaves. The insertion
+delays of release 1.1 (``make eco-handoff`` in run 12) differ from the table
+above only for two clocks:
+
+==========  ===========  ===============================  ===============================
+Clock       Clock pins   SS: earliest, mean, latest (ps)  FF: earliest, mean, latest (ps)
+==========  ===========  ===============================  ===============================
+core_clk    9,050        205.7, 232.6, 314.6              123.7, 143.4, 181.6
+hclk        255          93.6, 106.4, 119.5               54.1, 63.0, 71.4
+==========  ===========  ===============================  ===============================
+
+The worst hold slack inside the block is 8.9 ps at FF in release 1.1
+(sign-off of run 12), so the advice above to time hold through the block flat
+holds for it too.
+
 The checks of ``make handoff`` (and ``make check-handoff``) are:
 
 * The views agree with each other and with the die: pins and directions of

@@ -799,6 +799,22 @@ that it allows, so no bench check can catch them.
   stores never reaches a port. The mutant is equivalent to the design, but the
   check's proof does not finish within its time limit.
 
+Release 1.1 adds a third survivor in the same draw, which its patch made
+equivalent:
+
+``tiadc_ahb_slave``, bit 0 of the settle count stuck at 0
+  After a bus reset the bus side waits until the acknowledge has read low for
+  four cycles in a row before it launches a request. The mutant counts 4, 2,
+  0, a wait of two cycles. The acknowledge synchronizer shows a level that the
+  core held through the reset two cycles after the release, so even the
+  shorter wait sees it before a launch. In release 1.0 the core could still
+  finish an abandoned access after the release and raise a new acknowledge
+  later than that, which the bench's ``test=bus_reset`` caught. In release
+  1.1 the bus reset resets the core side and blocks every step of an
+  abandoned access, so no acknowledge can rise after the release and no port
+  shows the difference. The four cycles stay as a settling margin for the
+  synchronizer, which a zero-delay simulation cannot show.
+
 Equivalence
 ~~~~~~~~~~~
 

@@ -22,18 +22,25 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
 09     closed design, recorded     sign-off     +33.3     0         +6.5       0         0      8,352        53,232
 10     clean rebuild of run 09     sign-off     +33.3     0         +6.5       0         0      8,352        53,232
 11     release 1.0, --release      sign-off     +33.3     0         +6.5       0         0      8,352        53,232
+12     release 1.1, ECO on 1.0,    sign-off     +33.1     0         +8.9       0         0      8,352        53,287
+       --release (d)
 =====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
 (b) Standard cells and taps after the scan swap, before placement repair.
 (c) Sign-off's slack and electrical checks only.
+(d) The same build signed off release 1.0 again, with run 11's figures; the
+    row gives release 1.1's.
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_committed_flow.rst``,
 ``05_routed_first_signoff.rst``, ``06_signoff_pass.rst``,
 ``07_hold_repair.rst``, ``08_rebuild_run06.rst``, ``09_closure_record.rst``,
-``10_clean_rebuild.rst``, ``11_release.rst``. Runs 05 to 11 give sign-off's figures with
-extracted parasitics. The DRC column of runs 05, 06 and 08 to 11 counts judged markers (about
+``10_clean_rebuild.rst``, ``11_release.rst``, ``12_release_1_1.rst``. Runs 05 to 12 give
+sign-off's figures with extracted parasitics. The DRC column of runs 05, 06 and 08 to 12
+counts judged markers (about
 24,000 more lie in rules that stock blocks break too), and that of run 07
 the router's own rule violations.
-``signoff.csv`` holds the main figures of run 09.
+``signoff.csv`` holds the main figures of run 09 for release 1.0, and those of
+release 1.1's layout (``tiadc_corrector_eco``), recorded before run 12 on the
+same ECO layout.

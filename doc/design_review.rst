@@ -178,9 +178,8 @@ Second review
 Review of the release 1.1 patch
 -------------------------------
 
-The bus-reset patch of release 1.1 was reviewed from the requirements, the
-specification and the patch alone, by a reviewer who had written neither the
-patch nor its bench cases. The review covered resets of each domain alone and
+The bus-reset patch of release 1.1 was reviewed apart from its writing, from
+the requirements, the specification and the patch alone. The review covered resets of each domain alone and
 together, resets in the middle of register, memory and settings traffic and
 of a timed-out access, the first access after each reset, and the crossing
 and its constraints. It found two faults and two risks in the first version

@@ -65,8 +65,12 @@ access. The patch (``eco/bus_reset.patch``) resets the core side of both
 handshakes from the bus reset as the bus side samples it (``hresetn_q``),
 through a core_clk reset synchronizer that clears at once, blocks every effect
 of an access while that reset is asserted, and makes a new access wait for an
-abandoned memory read. A review of the first version of the patch found the
-last two needs and a glitch case (review rows P1 to P4).
+abandoned memory read. The first version of the patch took ``hresetn`` itself
+and reset only the handshake. Its review found that an abandoned access could
+still write or take a settings word at the first edge of a restarted
+core_clk, and that a pulse on ``hresetn`` between hclk edges reset the core
+side alone and let one write happen twice (review rows P1 to P4). The version
+built here has both fixes.
 
 The bench's ``test=bus_reset`` gained 120 abandoned accesses with core_clk
 stopped and back 0 to 200 hclk cycles after the release, or while the next

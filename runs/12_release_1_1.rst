@@ -1,5 +1,5 @@
 Run 12: release 1.1, the bus-reset ECO on the 1.0 layout, SIGNOFF PASS
-=====================================================================
+======================================================================
 
 Release 1.1 fixes release 1.0's one restriction at the bus: with core_clk
 stopped during a core access and restarted more than two hclk cycles after a
@@ -105,17 +105,16 @@ inputs differ (111 compare points, none undecided), three of them new. Their
 fan-in cones in the patched netlist hold 343 cells and read 205 nets from
 outside. The stage started from 1.0's routed database and took 3.6 minutes:
 
-=========================================  ==========  ==========
-Figure                                     Goal        Run 12
-=========================================  ==========  ==========
-cells moved                                0           0
-cells added                                at most 901 755
-cells removed                              --          700
-cells resized                              --          0
-nets routed anew (sign-off's count)        at most     1,856
-                                           2,212
-nets whose pins changed (the stage's)      --          1,142
-=========================================  ==========  ==========
+=========================================  ============  ==========
+Figure                                     Goal          Run 12
+=========================================  ============  ==========
+cells moved                                0             0
+cells added                                at most 901   755
+cells removed                              --            700
+cells resized                              --            0
+nets routed anew (sign-off's count)        at most 2212  1,856
+nets whose pins changed (the stage's)      --            1,142
+=========================================  ============  ==========
 
 The 755 cells are the 343 of the cones, the three new registers, 5 buffers of
 the slew repair, one behind a tie cell, 18 of the setup repair and 385 hold

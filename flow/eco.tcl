@@ -85,14 +85,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc db_net {name} {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net eq "NULL" || $net eq ""} {
-    error "no net $name"
-  }
-  return $net
-}
-
 proc db_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL" || $inst eq ""} {

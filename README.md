@@ -241,10 +241,10 @@ placed netlist with the synthesized one, and the early sign-off of the placed
 design. For release 1.1 it then builds the patched copy, runs the bus-reset
 case on both releases' RTL and the bus-reset monitor with its self-test, and
 the sign-off checks `lock`, `design` and `bench` of the patched sources; their
-coverage and mutants run in `make signoff`. On a clean clone at 8 threads it
-took 19.3 minutes at commit aa437be (17 steps passed), with a whole sign-off
-running beside it on the same machine (17.7 minutes at commit 1bf83ff, before
-the release 1.1 steps).
+coverage and mutants run in `make signoff`. On a clean clone at 8 threads,
+with an empty HOME and the distribution's Python, all 17 steps passed in 15.1
+minutes at commit 59561b7 on an otherwise idle machine (19.3 minutes at
+commit aa437be with a whole sign-off running beside it).
 
 `make signoff` rebuilds the routed design and the hand-off views, runs the
 project's target checks (lane spread, clock tree, SLVT share, utilization,

@@ -35,7 +35,7 @@ ifdef ECO_START
 BACKEND_SCRIPT_final := flow/eco.tcl
 ECO_BASE_NETLIST := $(dir $(ECO_START))../synth/$(TOP).v
 ECO_CONES := $(BACKEND_DIR)/eco_cones.tcl
-ECO_REGISTERS := $(BUILD)/eqcheck/changed/registers.txt
+ECO_REGISTERS := $(BACKEND_DIR)/changed_registers.txt
 LAYOUT_ENV += ECO_START=$(ECO_START) ECO_START_CHAINS=$(ECO_START_CHAINS) SDC_SHIFT=$(SDC_SHIFT)
 
 .PHONY: cones

@@ -30,13 +30,14 @@ $(BACKEND_DIR)/route.sha256: $(BACKEND_DIR)/cts.odb flow/route.tcl $(BACKEND_COM
 	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
 
 # In an ECO build the routed database comes from the ECO stage, which starts
-# from 1.0's (ECO_START) and takes the patched netlist against 1.0's.
+# from the earlier release's (ECO_START) and takes the patched netlist
+# against that release's.
 ifdef ECO_START
 BACKEND_SCRIPT_final := flow/eco.tcl
 ECO_BASE_NETLIST := $(dir $(ECO_START))../synth/$(TOP).v
 ECO_CONES := $(BACKEND_DIR)/eco_cones.tcl
 ECO_REGISTERS := $(BACKEND_DIR)/changed_registers.txt
-LAYOUT_ENV += ECO_START=$(ECO_START) ECO_START_CHAINS=$(ECO_START_CHAINS) SDC_SHIFT=$(SDC_SHIFT)
+LAYOUT_ENV += ECO_START=$(ECO_START) ECO_START_CHAINS=$(ECO_START_CHAINS) SDC_SHIFT=$(SDC_SHIFT) ECO_RELEASE=$(RELEASE)
 
 .PHONY: cones
 cones: $(ECO_CONES)
@@ -47,7 +48,7 @@ $(ECO_CONES): $(NETLIST) $(ECO_REGISTERS) flow/eco_cones.tcl flow/config.tcl flo
 	  || { tail -20 $(BACKEND_DIR)/eco_cones.log; exit 1; }
 	@grep -h "^eco cones" $(BACKEND_DIR)/eco_cones.log
 
-$(BACKEND_DIR)/final.sha256: $(ECO_START) $(ECO_CONES) flow/eco.tcl $(BACKEND_COMMON) FORCE
+$(BACKEND_DIR)/final.sha256: $(ECO_START) $(ECO_CONES) flow/eco.tcl flow/eco_releases.tcl $(BACKEND_COMMON) FORCE
 	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
 else
 $(BACKEND_DIR)/final.sha256: $(BACKEND_DIR)/route.odb flow/finish.tcl $(BACKEND_COMMON) FORCE

@@ -1,10 +1,11 @@
-# Functional ECO on the routed 1.0 layout
+# Functional ECO on the routed layout of the release before
 #
 # We copy the fan-in cones of the changed registers from the patched netlist
-# into 1.0's routed database, sweep the logic that the change leaves without
-# loads, place the new cells in free sites beside their logic while every 1.0
-# cell stays where it is, route the touched nets incrementally and repair only
-# the paths that the new cells make.
+# into the earlier release's routed database, sweep the logic that the change
+# leaves without loads, place the new cells in free sites beside their logic
+# while every earlier cell stays where it is, route the touched nets
+# incrementally and repair only the paths that the new cells make. What
+# differs between releases stands in flow/eco_releases.tcl.
 
 source flow/setup.tcl
 source flow/util.tcl
@@ -17,9 +18,14 @@ read_db $::env(ECO_START)
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 source $backend_dir/eco_cones.tcl
+source flow/eco_releases.tcl
+set release [dict get $eco_releases $::env(ECO_RELEASE)]
+set base [dict get $release base]
+set prefix [dict get $release prefix]
 
 # Timing modes, as in the routing stage
-# 1.0's extracted wires time the nets that the ECO leaves alone.
+# The earlier release's extracted wires time the nets that the ECO leaves
+# alone.
 set_mode func
 read_sdc $sdc_file
 read_wire_values
@@ -54,10 +60,18 @@ proc report_slacks {stage} {
   }
 }
 
-read_spef $start_spef
-read_mode_constraints $sdc_file $shift_sdc_file
-read_spef $start_spef
-report_slacks "1.0"
+# The SPEF goes in ahead of the constraints so that the port budgets count
+# from the routed clock arrival, and again after them because port loads set
+# after a SPEF are timed wrongly until it is read again.
+proc read_timing {spef} {
+  global sdc_file shift_sdc_file
+  read_spef $spef
+  read_mode_constraints $sdc_file $shift_sdc_file
+  read_spef $spef
+}
+
+read_timing $start_spef
+report_slacks $base
 set start_setup [tcl::mathfunc::min {*}[lmap corner {slow fast shift_slow shift_fast} {worst_slack_at $corner max}]]
 
 # Fillers make way for the new cells and come back at the end. The router
@@ -111,7 +125,7 @@ set net_map [dict create]
 proc eco_net {name} {
   global net_map eco_index
   if {![dict exists $net_map $name]} {
-    set net [odb::dbNet_create [ord::get_db_block] "eco_net_[incr eco_index]"]
+    set net [odb::dbNet_create [ord::get_db_block] "${::prefix}_net_[incr eco_index]"]
     dict set net_map $name $net
   }
   return [dict get $net_map $name]
@@ -136,7 +150,7 @@ dict for {name source} $eco_sources {
     }
     set net [$iterm getNet]
     if {$net eq "NULL" || $net eq ""} {
-      set net [odb::dbNet_create $block "eco_net_[incr eco_index]"]
+      set net [odb::dbNet_create $block "${prefix}_net_[incr eco_index]"]
       $iterm connect $net
     }
   }
@@ -147,7 +161,7 @@ dict for {name source} $eco_sources {
 set new_cells {}
 foreach entry $eco_cells {
   lassign $entry name master pins
-  set inst [odb::dbInst_create $block [find_master $master] "eco_cell_[incr eco_index]"]
+  set inst [odb::dbInst_create $block [find_master $master] "${prefix}_cell_[incr eco_index]"]
   foreach {pin net_name} $pins {
     [$inst findITerm $pin] connect [eco_net $net_name]
   }
@@ -255,9 +269,9 @@ foreach net_name [lsort -unique $old_nets] {
 puts "eco: [llength $new_registers] new registers, [llength $new_cells] cone cells, [llength $removed] cells removed"
 
 # Placement
-# Every 1.0 cell is locked, so detailed placement moves only the new cells
-# into the free sites nearest to where their logic pulls them. Repair may
-# size or buffer only what the change made: the other 1.0 cells are
+# Every earlier cell is locked, so detailed placement moves only the new
+# cells into the free sites nearest to where their logic pulls them. Repair
+# may size or buffer only what the change made: the other earlier cells are
 # dont_touch meanwhile.
 set changed_registers [lmap entry $eco_registers {lindex $entry 0}]
 proc hold_start_cells {hold} {
@@ -322,8 +336,20 @@ check_placement -verbose
 
 # Clock pins of the new registers
 # A new register hangs on the clock leaf of the nearest old register of the
-# same clock in the patched netlist.
+# same clock in the patched netlist, except a leaf that clocks one of the
+# release's kept registers, such as the lanes' capture flops, whose clock
+# arrival must not change.
 set new_names [lmap inst $new_registers {$inst getName}]
+proc kept_leaf {net} {
+  foreach iterm [$net getITerms] {
+    foreach pattern [dict get $::release kept_leaves] {
+      if {[string match $pattern [[$iterm getInst] getName]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 foreach inst $new_registers {
   set clock [lindex [lsearch -inline -index 0 $eco_registers [$inst getName]] 3]
   set box [$inst getBBox]
@@ -336,7 +362,8 @@ foreach inst $new_registers {
     }
     set other [$peer getBBox]
     set distance [expr {abs([$other xCenter] - [$box xCenter]) + abs([$other yCenter] - [$box yCenter])}]
-    if {$nearest eq "" || $distance < $nearest} {
+    set pin [$peer findITerm CLK]
+    if {($nearest eq "" || $distance < $nearest) && $pin ne "NULL" && $pin ne "" && ![kept_leaf [$pin getNet]]} {
       set nearest $distance
       set leaf [[$peer findITerm CLK] getNet]
     }
@@ -455,7 +482,7 @@ foreach line [lrange $report_lines 1 end] {
 close $channel
 
 # Timing with the new cells
-# The constraints are read again now that the new registers exist. 1.0's
+# The constraints are read again now that the new registers exist. The earlier
 # nets keep their extracted wires, and the new ones are estimated from their
 # places.
 read_mode_constraints $sdc_file $shift_sdc_file
@@ -465,9 +492,9 @@ report_slacks "eco, placed"
 # Repair and routing
 # Synthesis left the new nets unbuffered, such as the capture enable of 31
 # registers, so they get the slew and load repair of the routing stage first.
-# Setup repair aims at 1.0's worst setup slack, so that the change does not
-# lower it, and the hold buffers on the new crossings into the core, which
-# the shift mode needs, come out of that margin. Every net whose pins changed
+# Setup repair aims at the earlier release's worst setup slack, so that the
+# change does not lower it, and the hold buffers on the new crossings into
+# the core, which the shift mode needs, come out of that margin. Every net whose pins changed
 # since the last route then loses its old wires and is routed again. The
 # first round repairs hold on estimates with the margin of the routing stage;
 # where the extracted wires still miss, a second round repairs on them.
@@ -518,9 +545,7 @@ for {set round 1} {$round <= 2} {incr round} {
   route_changed
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $backend_dir/eco_round.spef
-  read_spef $backend_dir/eco_round.spef
-  read_mode_constraints $sdc_file $shift_sdc_file
-  read_spef $backend_dir/eco_round.spef
+  read_timing $backend_dir/eco_round.spef
   report_slacks "eco, routed, round $round"
   if {[worst_hold] >= 0.0} {
     break
@@ -552,7 +577,7 @@ if {$drc_count} {
   lappend failures "$drc_count router rule violations"
 }
 
-# What the ECO changed against 1.0
+# What the ECO changed against the earlier release
 # The removed cells are written as the sign-off configuration's exceptions
 # to the frozen placement. Fillers are left out of the counts.
 set counts [dict create added 0 removed 0 resized 0 moved 0]
@@ -580,7 +605,7 @@ dict set counts removed [llength $removed_names]
 puts "eco: cells added [dict get $counts added], removed [dict get $counts removed], resized [dict get $counts resized], moved [dict get $counts moved], fillers aside"
 
 set channel [open $backend_dir/eco_removed.toml w]
-puts $channel "# 1.0 cells that the bus-reset ECO removes, written by flow/eco.tcl"
+puts $channel "# $base cells that the [dict get $release name] ECO removes, written by flow/eco.tcl"
 puts $channel "\[frozen\]"
 puts $channel "except = \["
 puts $channel "  # logic and hold buffers of the old fan-in cones, left without loads"
@@ -599,9 +624,7 @@ write_verilog -remove_cells [concat $tap_master $filler_masters] $final_dir/$des
 # Slack on the extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $final_dir/$design.spef
-read_spef $final_dir/$design.spef
-read_mode_constraints $sdc_file $shift_sdc_file
-read_spef $final_dir/$design.spef
+read_timing $final_dir/$design.spef
 foreach corner {slow fast shift_slow shift_fast} {
   foreach side {max min} {
     puts [format "final, %s: worst %s slack %.1f ps" $corner [expr {$side eq "max" ? "setup" : "hold"}] [worst_slack_at $corner $side]]

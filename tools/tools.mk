@@ -105,6 +105,7 @@ $(EQUIV_FINAL_STAMP): $(FINAL_NETLIST) $(NETLIST)
 ifdef ECO_START
 $(ECO_REGISTERS): $(NETLIST) $(ECO_BASE_NETLIST) tools/eco_registers.py tools/eqcheck_job.py
 	@echo "eqcheck: $(EQ_ROOT)/changed, log in eqcheck.log there"
+	@mkdir -p $(@D)
 	@rm -rf $(EQ_ROOT)/changed
 	@mkdir -p $(EQ_ROOT)/changed/in
 	@cp $(SYNTH_DIR)/reference.v.boxes $(EQ_ROOT)/changed/in/

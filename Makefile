@@ -103,8 +103,8 @@ ci:
 
 # Whole sign-off of the routed design, with the project's own target checks
 # signoff-layout signs off the layout of this build folder. make signoff
-# signs off release 1.0 and then the ECO of release 1.1, which starts from
-# 1.0's layout.
+# signs off release 1.0 and then the ECO of each later release, which starts
+# from the layout of the one before (flow/eco.mk).
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff-layout
@@ -113,9 +113,3 @@ signoff-layout: gds handoff targets check-floorplan latency xcheck equivalence e
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) THREADS=$(THREADS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 
-ifdef ECO_START
-signoff: signoff-layout
-else
-signoff: signoff-layout $(ECO_PATCHED)
-	+$(ECO_MAKE) signoff-layout
-endif

@@ -185,3 +185,40 @@ reset alone. It asked for core_clk to run, or to restart within two hclk
 cycles of the release of ``hresetn``, before the first core access after a bus
 reset, because after a later restart that access could take the abandoned
 access's answer. Release 1.1 drops that rule.
+
+Core clock stops
+~~~~~~~~~~~~~~~~
+
+core_clk may stop while the forwarded clocks run, for example around a bus
+reset. From release 1.2 each lane's write side watches the core's beat and
+flags a stop, and the core treats the flag as an overflow of that lane.
+
+============================================  ==========================================================
+Case                                          Outcome
+============================================  ==========================================================
+core_clk stops for 16 core cycles or more     alignment is lost at the restart. EVENTS[0] is set, and
+while the lanes are aligned                   the overflow bit of every lane; an underflow bit may be
+                                              set too when the seen level wraps to 0. ``ddc_valid``
+                                              falls, and the three frames before the error are not
+                                              sent either, so no frame read after the restart and none
+                                              whose taps reach into one is sent. The stream stays off
+                                              until new markers or a core reset
+core_clk stops for fewer than 16 core         either the same, when a stall flag or a lane's level
+cycles while the lanes are aligned            shows the stop, or alignment goes on. Then nothing was
+                                              overwritten and the readers stopped together, so every
+                                              sample is sent in order, later by the length of the
+                                              stop, and no EVENTS bit is set
+such a stop, then a lane reset of all four    marker alignment on the new markers
+lanes
+such a stop, then a core reset                count alignment from the entry counts when every lane
+                                              has seen a marker since its lane reset, so no lane reset
+                                              is needed; marker alignment otherwise
+such a stop during the marker search or       the search starts again from the write pointers, so a
+count alignment                               marker already written is lost and the lanes must be
+                                              reset
+core_clk stopped within 32 core cycles of     the stall flags are not watched yet, and the level check
+the release of a core reset                   alone applies
+============================================  ==========================================================
+
+Releases 1.0 and 1.1 have no such watch. After a stop they may go on over
+overwritten entries with ``ddc_valid`` high, and with the lanes out of step.

@@ -134,6 +134,51 @@ level of 5 and may drift by one entry before the overflow flag. The lane whose
 marker came last starts at 3 and may drift by one entry before its seen level
 reaches 1.
 
+Core clock watch
+~~~~~~~~~~~~~~~~
+
+The level cannot show a core_clk stop while the lanes run. The writers go on,
+and after the restart the reader sees the true level modulo 16. A stop of
+exactly 16 entries leaves the level as it was, and one a little shorter leaves
+it low, while the reader goes on over overwritten entries. From release 1.2
+each lane's write side therefore watches core_clk.
+
+A core flop (``u_align.beat_q[2]``) changes every four core cycles, so every
+second forwarded-clock cycle. Each lane samples it through a two-flop
+synchronizer on its own clock. A sample taken near a change may resolve either
+way, so up to three equal samples in a row are normal. After five equal
+samples the lane raises its stall flag, and the next change clears it. The
+core takes each flag through a two-flop synchronizer and counts its rise as
+an overflow of that lane, with the FIFO error that follows.
+
+=====================================================  ==============================
+Figure                                                 Value
+=====================================================  ==============================
+beat period                                            8 core cycles
+equal samples that raise the stall flag                5
+stop that always ends alignment                        16 core cycles or more
+flags ignored after the release of a core reset        32 core cycles
+=====================================================  ==============================
+
+Only a rise counts, and the flags are ignored for 32 core cycles after a core
+reset, because the beat stands still during the reset and the write sides
+flag that too. By then the beat has cleared them, so count alignment after a
+core reset still works. A lane's write side starts watching at the first
+change after its own reset, because its synchronizer shows zeros until then.
+
+The pointers and flags show a stop only two core cycles after the restart, and
+the reader may read once in between, from a slot that the writer has
+overwritten. A FIFO error therefore also drops the three frames that left the
+serializer before it. One of them may hold that read, one is the frame before
+it, whose taps reach into it, and the third covers an error seen a cycle
+later. The correction path clears their valid bits, so they never reach
+``ddc_valid``.
+
+A stop too short to raise a flag (under 16 core cycles) either ends alignment
+through the level, or it does not, and then nothing has been overwritten. All
+four readers stopped at the same entry, so the stream goes on in order and in
+step, only later, and the FIFO levels and the latency grow by the stop.
+
 Correction path
 ~~~~~~~~~~~~~~~
 
@@ -410,6 +455,8 @@ Crossing                               Scheme
 =====================================  ===========================================
 lane FIFO write pointer                Gray pointer through a two-flop synchronizer
 lane FIFO entries                      data qualified by the synchronized pointer
+core beat into each lane (1.2)         two-flop synchronizer on the lane's clock
+lane stall flag into core_clk (1.2)    two-flop synchronizer
 lane reset into core_clk               reset synchronizer
 bus reset into core_clk (1.1)          reset synchronizer
 core reset seen by hclk                two-flop synchronizer

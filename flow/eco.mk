@@ -1,30 +1,53 @@
-# Release 1.1: the bus-reset fix as a functional ECO on the routed 1.0 layout,
-# included by the top Makefile
+# Releases after 1.0, included by the top Makefile
 #
-# The patch is applied to a copy of the sources under the build folder, and
-# the copy is built by this same Makefile in a second build folder. There the
-# routed database comes from the ECO stage on 1.0's, and everything after it
-# (GDS, hand-off views, target checks, sign-off) runs as for 1.0.
+# Each release is a functional ECO on the routed layout of the one before.
+# Its patch is applied to a copy of that release's sources under the build
+# folder, and the copy is built by this same Makefile in a second build
+# folder inside the first. There the routed database comes from the ECO stage
+# on the one before, and everything after it (GDS, hand-off views, target
+# checks, sign-off) runs as for 1.0. So build/eco holds 1.1 and build/eco/eco
+# holds 1.2, and make eco-eco-<target> runs a target of 1.2's folder.
 
+RELEASE ?= 1.0
+SOURCE_ROOT ?= .
+NEXT_RELEASE_1.0 := 1.1
+NEXT_RELEASE_1.1 := 1.2
+NEXT_RELEASE := $(NEXT_RELEASE_$(RELEASE))
+
+# Per release: patch, sign-off configuration, views, and the failing case
+# that the release fixes
+ECO_PATCH_1.1 := eco/bus_reset.patch
+ECO_PATCH_1.2 := eco/core_clk_stop.patch
+ECO_CONFIG_1.1 := signoff/$(TOP)_eco.toml
+ECO_CONFIG_1.2 := signoff/$(TOP)_eco12.toml
+ECO_CASE_ARGS_1.1 := +test=bus_reset_stopped +period_ns=0.8138
+ECO_CASE_ARGS_1.2 := +test=core_clk_stop +period_ns=0.8138
+ECO_CASE_FAILURE_1.1 := reads .*expected
+ECO_CASE_FAILURE_1.2 := ^core_clk stop case
+ECO_CASE_SUMMARY_1.1 := ^bus reset with core_clk stopped
+ECO_CASE_SUMMARY_1.2 := ^core_clk stop:
+
+ifneq ($(NEXT_RELEASE),)
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/bus_reset.patch
+ECO_PATCH := $(ECO_PATCH_$(NEXT_RELEASE))
 ECO_SOURCES := rtl tb constraints design.json
+ECO_SOURCE_PATHS := $(if $(filter .,$(SOURCE_ROOT)),$(ECO_SOURCES),$(ECO_SOURCES:%=$(SOURCE_ROOT)/%))
 ECO_PATCHED := $(ECO_SRC)/patched.sha256
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_SIGNOFF_CONFIG := signoff/$(TOP)_eco.toml
-ECO_RELEASE_DIR := views/1.1
+ECO_SIGNOFF_CONFIG := $(ECO_CONFIG_$(NEXT_RELEASE))
+ECO_RELEASE_DIR := views/$(NEXT_RELEASE)
 
-.PHONY: eco-sources eco-release-views signoff-eco-ci
+.PHONY: eco-sources eco-release-views signoff-eco-ci eco-case
 
 # Patched copy
 # Redone whenever the patch or a source that it may touch changes.
-$(ECO_SRC)/inputs.sha256: $(ECO_PATCH) $(shell find $(ECO_SOURCES) -type f 2>/dev/null) eco/design_paths.py FORCE
+$(ECO_SRC)/inputs.sha256: $(ECO_PATCH) $(shell find $(ECO_SOURCE_PATHS) -type f 2>/dev/null) eco/design_paths.py FORCE
 	$(call update_stamp,patch -p1)
 
 $(ECO_PATCHED): $(ECO_SRC)/inputs.sha256
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/constraints $(ECO_SRC)/design.json
-	cp -r $(ECO_SOURCES) $(ECO_SRC)/
+	rm -rf $(ECO_SOURCES:%=$(ECO_SRC)/%)
+	cp -r $(ECO_SOURCE_PATHS) $(ECO_SRC)/
 	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
 	python3 eco/design_paths.py $(ECO_SRC) < $(ECO_SRC)/design.json > $(ECO_DESIGN)
 	cd $(ECO_SRC) && find $(ECO_SOURCES) -type f | sort | xargs sha256sum > $(abspath $@)
@@ -32,53 +55,71 @@ $(ECO_PATCHED): $(ECO_SRC)/inputs.sha256
 eco-sources: $(ECO_PATCHED)
 
 # The patched design in its own build folder
-# ECO_START names 1.0's routed database, which the ECO stage starts from.
+# ECO_START names the routed database of this release, which the ECO stage
+# starts from.
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) THREADS=$(THREADS) \
-  RTL_FILES="$(ECO_RTL_FILES)" SDC_FUNC=$(ECO_SRC)/$(SDC_FUNC) SDC_SHIFT=$(ECO_SRC)/$(SDC_SHIFT) \
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) THREADS=$(THREADS) RELEASE=$(NEXT_RELEASE) SOURCE_ROOT=$(ECO_SRC) \
+  RTL_FILES="$(ECO_RTL_FILES)" SDC_FUNC=$(ECO_SRC)/constraints/$(TOP)_func.sdc SDC_SHIFT=$(ECO_SRC)/constraints/$(TOP)_shift.sdc \
   CONSTRAINTS_DIR=$(ECO_SRC)/constraints SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) RELEASE_DIR=$(ECO_RELEASE_DIR) \
   ECO_START=$(BACKEND_DIR)/final.odb ECO_START_CHAINS=$(PNR_DIR)/scan_chains.txt \
-  FLOORPLAN_START=$(PNR_DIR)/place_scan FLOORPLAN_CHECK_DEF=$(ECO_DIR)/final/$(TOP).def
+  FLOORPLAN_START=$(FLOORPLAN_START) FLOORPLAN_CHECK_DEF=$(ECO_DIR)/final/$(TOP).def
 
 # eco-synth, eco-gds, eco-handoff and so on: the target of the same name in
-# the ECO's build folder. Those of the layout need 1.0's layout first.
+# the next release's build folder. Those of the layout need this release's
+# layout first, and eco-eco-<target> needs it for the release after.
 eco-%: $(ECO_PATCHED)
 	+$(ECO_MAKE) $*
 
 ECO_LAYOUT_TARGETS := cones final gds handoff targets lane-spread clock-tree slvt-share utilization \
   check-floorplan equivalence-final scan-shift signoff-layout release-views final-picture
-$(ECO_LAYOUT_TARGETS:%=eco-%): $(BACKEND_DIR)/final.odb $(NETLIST) $(PNR_DIR)/place_scan.odb
+$(ECO_LAYOUT_TARGETS:%=eco-%) $(ECO_LAYOUT_TARGETS:%=eco-eco-%): $(BACKEND_DIR)/final.odb $(NETLIST) $(FLOORPLAN_START).odb
 
-# The ECO's sign-off checks that need only the sources
+# The next release's sign-off checks that need only the sources
 SIGNOFF_ECO_CI_CHECKS ?= lock,design,bench
 
 signoff-eco-ci: $(ECO_PATCHED)
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_ECO_CI_CHECKS) --out $(BUILD)/signoff_eco_ci
 
-# The bus-reset case on each release's RTL
-# The patched bench's case must fail on 1.0's RTL, where the next read takes
-# the abandoned access's answer, and pass on the patched RTL.
+# The next release's failing case on each release's RTL
+# The patched bench's case must fail on this release's RTL and pass on the
+# patched RTL.
 ECO_CASE_DIR := $(ECO_DIR)/case
 ECO_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["bench"]["files"]))')
-ECO_CASE_ARGS := +test=bus_reset_stopped +period_ns=0.8138
+ECO_CASE_ARGS := $(ECO_CASE_ARGS_$(NEXT_RELEASE))
+ECO_CASE_FAILURE := $(ECO_CASE_FAILURE_$(NEXT_RELEASE))
+ECO_CASE_SUMMARY := $(ECO_CASE_SUMMARY_$(NEXT_RELEASE))
 
-.PHONY: bus-reset-case
-
-bus-reset-case: $(ECO_PATCHED)
+eco-case: $(ECO_PATCHED)
 	@mkdir -p $(ECO_CASE_DIR)
-	@if $(BENCH_SIM) $(SIM_MODELS) $(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_CASE_ARGS) > $(ECO_CASE_DIR)/release10.log 2>&1; then \
-	  echo "bus-reset case: passed on 1.0's RTL"; exit 1; fi
-	@grep -q "BENCH FAIL" $(ECO_CASE_DIR)/release10.log \
-	  || { echo "bus-reset case: failed on 1.0's RTL for another reason"; tail -20 $(ECO_CASE_DIR)/release10.log; exit 1; }
-	@echo "bus-reset case on 1.0's RTL: $$(grep -c 'reads .*expected' $(ECO_CASE_DIR)/release10.log) failures, as expected"
-	@$(BENCH_SIM) $(SIM_MODELS) $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(ECO_CASE_ARGS) > $(ECO_CASE_DIR)/release11.log 2>&1 \
-	  || { tail -20 $(ECO_CASE_DIR)/release11.log; exit 1; }
-	@grep -h "^bus reset with core_clk stopped\|BENCH PASS" $(ECO_CASE_DIR)/release11.log
+	@if $(BENCH_SIM) $(SIM_MODELS) $(RTL_FILES) $(ECO_BENCH_FILES) $(ECO_CASE_ARGS) > $(ECO_CASE_DIR)/release$(RELEASE).log 2>&1; then \
+	  echo "$(NEXT_RELEASE) case: passed on $(RELEASE)'s RTL"; exit 1; fi
+	@grep -q "BENCH FAIL" $(ECO_CASE_DIR)/release$(RELEASE).log \
+	  || { echo "$(NEXT_RELEASE) case: failed on $(RELEASE)'s RTL for another reason"; tail -20 $(ECO_CASE_DIR)/release$(RELEASE).log; exit 1; }
+	@echo "$(NEXT_RELEASE) case on $(RELEASE)'s RTL: $$(grep -c '$(ECO_CASE_FAILURE)' $(ECO_CASE_DIR)/release$(RELEASE).log) failures, as expected"
+	@grep -h "$(ECO_CASE_SUMMARY)" $(ECO_CASE_DIR)/release$(RELEASE).log || true
+	@$(BENCH_SIM) $(SIM_MODELS) $(ECO_RTL_FILES) $(ECO_BENCH_FILES) $(ECO_CASE_ARGS) > $(ECO_CASE_DIR)/release$(NEXT_RELEASE).log 2>&1 \
+	  || { tail -20 $(ECO_CASE_DIR)/release$(NEXT_RELEASE).log; exit 1; }
+	@grep -h "$(ECO_CASE_SUMMARY)\|BENCH PASS" $(ECO_CASE_DIR)/release$(NEXT_RELEASE).log
 
-# Release copies of the ECO's views and of its list of removed cells
+# Release copies of the next release's views and of its list of removed cells
 eco-release-views: $(ECO_PATCHED)
 	+$(ECO_MAKE) release-views
-	cp $(ECO_DIR)/backend/eco_removed.toml signoff/$(TOP)_eco.removed.toml
+	cp $(ECO_DIR)/backend/eco_removed.toml $(ECO_SIGNOFF_CONFIG:.toml=.removed.toml)
+
+# The whole sign-off: this release's layout, then each release after it
+signoff: signoff-layout $(ECO_PATCHED)
+	+$(ECO_MAKE) signoff
+else
+signoff: signoff-layout
+endif
+
+ifeq ($(RELEASE),1.0)
+.PHONY: bus-reset-case core-clk-stop-case
+
+# The failing case of each release after 1.0
+bus-reset-case: eco-case
+
+core-clk-stop-case: eco-eco-case
 
 # Checks inside the core side of the bus handshakes
 # A monitor bound into the patched RTL watches the bench's bus-reset test: no
@@ -124,6 +165,9 @@ $(BUS_RESET_DIR)/%.result: $(ECO_PATCHED) $(BUS_RESET_MONITOR) FORCE
 	  || { echo "bus-reset monitor self-test $*: failed for another reason"; tail -5 $(BUS_RESET_DIR)/$*.log; exit 1; }
 	@grep -m 1 "$(BUS_RESET_MESSAGE_$*)" $(BUS_RESET_DIR)/$*.log | sed 's/^/bus-reset monitor self-test $*: /' | tee $@
 
+endif
+
+ifneq ($(NEXT_RELEASE),)
 # Picture of the cells that the ECO added, with the macros for bearings
 ECO_CELLS_PICTURE := $(ECO_DIR)/backend/eco_cells.png
 
@@ -135,3 +179,4 @@ $(ECO_CELLS_PICTURE): $(ECO_DIR)/final/$(TOP).def $(FINAL_DEF) flow/eco_cells_de
 	python3 flow/eco_cells_def.py $(FINAL_DEF) $(ECO_DIR)/final/$(TOP).def $(ECO_DIR)/backend/eco_cells.def
 	PICTURE_DEF=$(ECO_DIR)/backend/eco_cells.def PICTURE=$@ $(LAYOUT_VIEWER) flow/picture.tcl > $(ECO_DIR)/backend/eco_cells_picture.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/backend/eco_cells_picture.log; exit 1; }
+endif

@@ -199,10 +199,10 @@ Case                                          Outcome
 core_clk stops for 16 core cycles or more     alignment is lost at the restart. EVENTS[0] is set, and
 while the lanes are aligned                   the overflow bit of every lane; an underflow bit may be
                                               set too when the seen level wraps to 0. ``ddc_valid``
-                                              falls, and the three frames before the error are not
-                                              sent either, so no frame read after the restart and none
-                                              whose taps reach into one is sent. The stream stays off
-                                              until new markers or a core reset
+                                              falls, and the frames still in the correction path are
+                                              not sent either, so no frame read after the restart and
+                                              none whose taps reach into one is sent. The stream stays
+                                              off until new markers or a core reset
 core_clk stops for fewer than 16 core         either the same, when a stall flag or a lane's level
 cycles while the lanes are aligned            shows the stop, or alignment goes on. Then nothing was
                                               overwritten and the readers stopped together, so every

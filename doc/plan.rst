@@ -110,7 +110,8 @@ four markers mark one sampling instant.
 Alignment is lost when any lane underflows (level 0 when a read is due) or
 overflows (level 7 or more), and when any lane reset is asserted. Loss of
 alignment stops the sample stream at once, sets a status event and can raise
-``irq``. After a FIFO error or a lane reset, alignment needs new markers on all
+``irq``. From release 1.2 a FIFO error also drops the frames still in the
+correction path (see Core clock watch). After a FIFO error or a lane reset, alignment needs new markers on all
 four lanes, because a lost forwarded-clock edge leaves the counts of the
 affected lane behind the others. Count alignment is used only after a core
 reset, when the lane write sides kept running.
@@ -166,13 +167,13 @@ flag that too. By then the beat has cleared them, so count alignment after a
 core reset still works. A lane's write side starts watching at the first
 change after its own reset, because its synchronizer shows zeros until then.
 
-The pointers and flags show a stop only two core cycles after the restart, and
+The synchronized pointers show a stop two core cycles after the restart, and
 the reader may read once in between, from a slot that the writer has
-overwritten. A FIFO error therefore also drops the three frames that left the
-serializer before it. One of them may hold that read, one is the frame before
-it, whose taps reach into it, and the third covers an error seen a cycle
-later. The correction path clears their valid bits, so they never reach
-``ddc_valid``.
+overwritten. A stall flag that rises late shows the stop up to 15 cycles after
+the restart. A FIFO error therefore drops every frame in the correction path,
+as a core reset does. The frames read after the restart and the frames whose
+taps reach into them never reach ``ddc_valid``, and ``ddc_data`` falls with
+it.
 
 A stop too short to raise a flag (under 16 core cycles) either ends alignment
 through the level, or it does not, and then nothing has been overwritten. All

@@ -39,8 +39,14 @@ ECO_CONES := $(BACKEND_DIR)/eco_cones.tcl
 ECO_REGISTERS := $(BACKEND_DIR)/changed_registers.txt
 LAYOUT_ENV += ECO_START=$(ECO_START) ECO_START_CHAINS=$(ECO_START_CHAINS) SDC_SHIFT=$(SDC_SHIFT) ECO_RELEASE=$(RELEASE)
 
-.PHONY: cones
+.PHONY: cones holds
 cones: $(ECO_CONES)
+
+# Hold buffers that the ECO added, by mode
+holds: $(BACKEND_DIR)/final.odb flow/eco_holds.tcl
+	$(LAYOUT_ENV) $(PNR) flow/eco_holds.tcl > $(BACKEND_DIR)/eco_holds.log 2>&1 \
+	  || { tail -20 $(BACKEND_DIR)/eco_holds.log; exit 1; }
+	@grep -h "^eco hold buffers" $(BACKEND_DIR)/eco_holds.log
 
 $(ECO_CONES): $(NETLIST) $(ECO_REGISTERS) flow/eco_cones.tcl flow/config.tcl flow/setup.tcl flow/util.tcl
 	@mkdir -p $(@D)

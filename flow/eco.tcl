@@ -108,11 +108,16 @@ proc db_inst {name} {
 }
 
 # New registers
+# The list names them as the netlist does, and the database keeps brackets
+# inside a name escaped, which is how the cones name their outputs.
 set new_registers {}
+set register_clocks [dict create]
 foreach entry $eco_registers {
   lassign $entry name master pins clock
+  set db_name [string map {\[ \\\[ \] \\\]} $name]
+  dict set register_clocks $db_name $clock
   if {[$block findInst $name] eq "NULL"} {
-    set inst [odb::dbInst_create $block [find_master $master] $name]
+    set inst [odb::dbInst_create $block [find_master $master] $db_name]
     lappend new_registers $inst
   }
 }
@@ -351,7 +356,7 @@ proc kept_leaf {net} {
   return 0
 }
 foreach inst $new_registers {
-  set clock [lindex [lsearch -inline -index 0 $eco_registers [$inst getName]] 3]
+  set clock [dict get $register_clocks [$inst getName]]
   set box [$inst getBBox]
   set leaf ""
   set nearest ""

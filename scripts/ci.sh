@@ -49,6 +49,12 @@ run_step bus-reset-monitor make bus-reset-monitor
 run_step bus-reset-monitor-selftest make bus-reset-monitor-selftest
 run_step signoff-eco-sources make signoff-eco-ci THREADS=$threads
 
+# Release 1.2: the twice patched sources, the core_clk stop case on 1.1's and
+# 1.2's RTL, and the sign-off checks of 1.2's sources
+run_step eco12-sources make eco-eco-sources
+run_step core-clk-stop-case make core-clk-stop-case
+run_step signoff-eco12-sources make eco-signoff-eco-ci THREADS=$threads
+
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
 fi

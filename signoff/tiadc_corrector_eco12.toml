@@ -32,23 +32,23 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.2 changes 1.1 by a functional ECO; the removed cells are listed with their reason in the second include"
 
 # The patch's own count, from the cone extraction that comes before the
-# layout: 101 registers change, 48 of them new, and their cones hold 893
-# cells and read 797 nets from outside. Repair may add up to five buffers on
-# each of the 101 register inputs that the cones drive, which bounds the cells
-# added at 893 + 48 + 5 x 101 = 1,446. The nets that these cells drive or read
-# are at most 1,446 + 797 = 2,243, and the router may move as many neighbours
-# out of their way again, so the nets routed anew are bounded at 4,486.
+# layout: 175 registers change, 48 of them new, and their cones hold 981
+# cells and read 871 nets from outside. Repair may add up to five buffers on
+# each of the 175 register inputs that the cones drive, which bounds the cells
+# added at 981 + 48 + 5 x 175 = 1,904. The nets that these cells drive or read
+# are at most 1,904 + 871 = 2,775, and the router may move as many neighbours
+# out of their way again, so the nets routed anew are bounded at 5,550.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1446
+max = 1904
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4486
+max = 5550
 
 # Both SRAMs have a typical view only. The kit's fakeram7_128x64 ships no
 # usable model, so both take the project's own.

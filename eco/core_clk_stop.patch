@@ -472,7 +472,7 @@ index f0684e2..73ff095 100644
        process_pending();
      end
 diff --git a/tb/tiadc_tb.sv b/tb/tiadc_tb.sv
-index 57d9a9d..af29848 100644
+index 57d9a9d..21267f1 100644
 --- a/tb/tiadc_tb.sv
 +++ b/tb/tiadc_tb.sv
 @@ -123,8 +123,7 @@ module tiadc_tb;
@@ -938,6 +938,21 @@ index 57d9a9d..af29848 100644
        "estimator": test_estimator();
        "estimator_100mhz": test_estimator_100mhz();
        "registers": test_registers();
+@@ -1871,10 +2302,13 @@ module tiadc_tb;
+              u_checker.odd_starts, u_checker.unchecked());
+     if (u_checker.frames_checked == 0)
+       fail("no frame was checked");
++    // A sweep keeps its errors quiet, so the run's status comes from here
+     if (errors == 0)
+       $display("BENCH PASS");
+-    else
++    else begin
+       $display("BENCH FAIL");
++      $error("%0d errors", errors);
++    end
+     $finish;
+   end
+ 
 diff --git a/tb/tiadc_tb_pkg.sv b/tb/tiadc_tb_pkg.sv
 index cc5acb7..7789663 100644
 --- a/tb/tiadc_tb_pkg.sv

@@ -23,7 +23,7 @@ ECO_CONFIG_1.2 := signoff/$(TOP)_eco12.toml
 ECO_CASE_ARGS_1.1 := +test=bus_reset_stopped +period_ns=0.8138
 ECO_CASE_ARGS_1.2 := +test=core_clk_stop +period_ns=0.8138
 ECO_CASE_FAILURE_1.1 := reads .*expected
-ECO_CASE_FAILURE_1.2 := ^core_clk stop case
+ECO_CASE_FAILURE_1.2 := ^core_clk stop FAIL
 ECO_CASE_SUMMARY_1.1 := ^bus reset with core_clk stopped
 ECO_CASE_SUMMARY_1.2 := ^core_clk stop:
 

@@ -40,14 +40,13 @@ run_step floorplan-targets make check-floorplan THREADS=$threads
 run_step equivalence-place make equivalence-place THREADS=$threads
 run_step signoff-early make early-place THREADS=$threads
 
-# Release 1.1: the patched sources, the bus-reset case on both releases' RTL
-# and the sign-off checks of the patched sources. Their coverage and mutants
-# run in make signoff.
+# Release 1.1: the patched sources, and the bus-reset case on 1.0's and
+# 1.1's RTL with its monitor. The sign-off checks of 1.1's sources moved to
+# make signoff, where the whole sign-off of 1.1 runs them.
 run_step eco-sources make eco-sources
 run_step bus-reset-case make bus-reset-case
 run_step bus-reset-monitor make bus-reset-monitor
 run_step bus-reset-monitor-selftest make bus-reset-monitor-selftest
-run_step signoff-eco-sources make signoff-eco-ci THREADS=$threads
 
 # Release 1.2: the twice patched sources, the core_clk stop case on 1.1's and
 # 1.2's RTL, and the sign-off checks of 1.2's sources

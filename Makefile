@@ -109,7 +109,7 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff-layout
 
-signoff-layout: gds handoff targets check-floorplan latency xcheck equivalence equivalence-final
+signoff-layout: gds handoff targets check-floorplan latency xcheck equivalence equivalence-final $(ECO_LAYOUT_CHECKS)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) THREADS=$(THREADS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 

@@ -653,6 +653,45 @@ to the patched RTL, as for 1.0. The run record of release 1.1 gives the cells
 added, removed and moved, the nets routed again and the timing before and
 after.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 changes release 1.1 by a second patch (``eco/core_clk_stop.patch``),
+made the same way as a functional ECO on 1.1's routed layout. It adds the core
+clock watch and the drop of the correction path's frames on a FIFO error (see
+Core clock watch), the constraints of the two new crossings, and the bench's
+core_clk stop case. Make applies it after the 1.1 patch to a copy of 1.1's
+copy, and builds that in a build folder inside 1.1's, so ``rtl/``, ``tb/``,
+``constraints/`` and the 1.1 patch stay as they are.
+
+The equivalence checker finds 175 changed registers between the netlists
+synthesized from 1.1's and 1.2's RTL:
+
+==========================================  =====  =========================================
+Registers                                   Count  Change
+==========================================  =====  =========================================
+``u_align.beat_q``, ``watch_wait_q``,       20     new: the beat, the wait after a core
+stall synchronizers, ``stall_last_q``              reset, and the four stall flags' inputs
+each lane's beat synchronizer,              28     new: the watch on each lane's clock
+``beat_last_q``, ``watching_q``,
+``quiet_q``, ``stall_q``
+``u_align`` read pointers, alignment        49     a stall flag's rise is a FIFO error
+state, holds, status and event flags
+``u_corr.valid_q``, ``prev_valid_q``        14     cleared by a FIFO error
+``u_corr.ddc_data``                         64     cleared with ``ddc_valid``
+==========================================  =====  =========================================
+
+The ECO stage is the one of release 1.1, with what differs per release in its
+settings (``flow/eco_releases.tcl``): the release it starts from, a name prefix
+for the new cells and nets, and the registers whose clock leaves take no new
+flop. The lanes' 104 capture flops are such registers, so each new flop of a
+lane's watch hangs on a leaf of its lane's tree that clocks no capture flop,
+and the capture flops' clock arrival stays 1.1's. A check on the routed DEF
+(``make eco-eco-capture-clocks``) compares every capture flop, the cells of
+its clock path and their nets with 1.1's. The 28 new lane flops become scan
+flops in the chain of their own lane, and the 20 new core_clk flops join
+chains of the core_clk tree.
+
 Power grid
 ~~~~~~~~~~
 

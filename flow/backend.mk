@@ -42,6 +42,31 @@ LAYOUT_ENV += ECO_START=$(ECO_START) ECO_START_CHAINS=$(ECO_START_CHAINS) SDC_SH
 .PHONY: cones holds
 cones: $(ECO_CONES)
 
+# Lane capture flops and their clock trees, held to the start
+# The self-test breaks copies of the ECO layout, one capture flop moved and
+# one load more on a capture clock leaf, and each must fail.
+ECO_START_DEF := $(dir $(ECO_START))../final/$(TOP).def
+CAPTURE_SELFTEST_DIR := $(BACKEND_DIR)/capture_selftest
+CAPTURE_FAULTS := moved loaded
+CAPTURE_EDIT_moved := /^    - u_lane0.rise_q.*PLACED/ { s/PLACED ( \([0-9]*\) /PLACED ( 99\1 /; : done; n; b done }
+CAPTURE_EDIT_loaded := /( u_lane1.fall_q\\\[0\\\][^ ]* CLK )/ { s/ ( u_lane1.fall_q/ ( hresetn_q CLK ) ( u_lane1.fall_q/; : done; n; b done }
+
+ECO_LAYOUT_CHECKS := capture-clocks
+.PHONY: capture-clocks capture-clocks-selftest
+capture-clocks: $(FINAL_DEF)
+	@python3 scripts/check_capture_clocks.py $(ECO_START_DEF) $(FINAL_DEF)
+
+capture-clocks-selftest: $(CAPTURE_FAULTS:%=$(CAPTURE_SELFTEST_DIR)/%.result)
+
+$(CAPTURE_SELFTEST_DIR)/%.result: $(FINAL_DEF) scripts/check_capture_clocks.py FORCE
+	@mkdir -p $(@D)
+	@sed '$(CAPTURE_EDIT_$*)' $(FINAL_DEF) > $(@D)/$*.def
+	@! cmp -s $(FINAL_DEF) $(@D)/$*.def || { echo "capture clocks self-test $*: the edit changed nothing"; exit 1; }
+	@if python3 scripts/check_capture_clocks.py $(ECO_START_DEF) $(@D)/$*.def > $(@D)/$*.log; then \
+	  echo "capture clocks self-test $*: passed"; exit 1; fi
+	@grep -m 1 "^CAPTURE CLOCKS FAIL" $(@D)/$*.log | sed 's/^/capture clocks self-test $*: /' | tee $@
+	@rm -f $(@D)/$*.def
+
 # Hold buffers that the ECO added, by mode
 holds: $(BACKEND_DIR)/final.odb flow/eco_holds.tcl
 	$(LAYOUT_ENV) $(PNR) flow/eco_holds.tcl > $(BACKEND_DIR)/eco_holds.log 2>&1 \

@@ -295,6 +295,59 @@ The worst hold slack inside the block is 8.9 ps at FF in release 1.1
 (sign-off of run 12), so the advice above to time hold through the block flat
 holds for it too.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's layout changed by a second functional ECO (each
+lane's write side watches core_clk and a stop ends alignment). Its hand-off
+set is built into ``build/eco/eco/handoff/`` by ``make eco-eco-handoff`` and
+kept in ``views/1.2/``; ``make eco-eco-release-views`` copies it in. The
+abstract LEF and the pin order are byte for byte those of release 1.1. The
+port budgets and the exceptions that the top must repeat are unchanged, and
+the two new crossings (the core beat into each lane, each lane's stall flag
+into the core) lie inside the block.
+
+The block's behaviour changes where core_clk stops while the forwarded clocks
+run: a stop of 16 core cycles or more ends alignment, sets EVENTS[0] and the
+lanes' overflow bits, and needs a lane reset of all four lanes or a core reset
+before ``ddc_valid`` comes back. A FIFO error of any cause now also drops the
+frames still in the correction path, so ``ddc_valid`` falls up to 15 cycles
+earlier than in 1.1 after an overflow, an underflow or such a stop.
+
+The ECO adds 28 flops on the lane trees and 20 on the core_clk tree, each a
+scan flop on a chain of its own tree, which changes the chains' lengths and
+their inversion:
+
+=====  =====  ==============
+Chain  Flops  Shifted bit
+=====  =====  ==============
+0      1,311  inverted
+1      1,328  as shifted in
+2      1,311  inverted
+3      1,314  as shifted in
+4      1,304  as shifted in
+5      1,304  as shifted in
+6      1,304  as shifted in
+7      1,302  as shifted in
+=====  =====  ==============
+
+The lanes' capture flops and their clock paths are 1.1's cell for cell and
+wire for wire. The new lane flops hang on other leaves of their lane's tree,
+some at the far end of a leaf, so the latest insertion delay of the lane
+trees grows while the earliest stays. Insertion delays of release 1.2 (``make
+eco-eco-handoff``):
+
+==========  ===========  ===============================  ===============================
+Clock       Clock pins   SS: earliest, mean, latest (ps)  FF: earliest, mean, latest (ps)
+==========  ===========  ===============================  ===============================
+core_clk    9,070        205.7, 233.1, 317.3              123.8, 143.8, 182.9
+fwd_clk0    297          62.1, 73.7, 85.6                 37.2, 45.1, 52.4
+fwd_clk1    297          59.7, 71.9, 82.5                 35.2, 44.1, 50.7
+fwd_clk2    297          60.6, 73.6, 91.4                 35.9, 44.9, 57.1
+fwd_clk3    297          60.4, 73.3, 99.0                 36.0, 44.6, 63.5
+hclk        255          93.7, 106.5, 119.6               54.1, 63.1, 71.4
+==========  ===========  ===============================  ===============================
+
 The checks of ``make handoff`` (and ``make check-handoff``) are:
 
 * The views agree with each other and with the die: pins and directions of

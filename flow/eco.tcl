@@ -502,7 +502,10 @@ report_slacks "eco, placed"
 # the core, which the shift mode needs, come out of that margin. Every net whose pins changed
 # since the last route then loses its old wires and is routed again. The
 # first round repairs hold on estimates with the margin of the routing stage;
-# where the extracted wires still miss, a second round repairs on them.
+# where the extracted wires still miss, a second round repairs on them. An
+# earlier net that gains loads keeps its old extracted wires until it is
+# routed again, so where the release asks for it, the second round also
+# repairs the slew that the extraction then shows.
 proc route_changed {} {
   global routed_pins report_dir
   set block [ord::get_db_block]
@@ -541,6 +544,9 @@ for {set round 1} {$round <= 2} {incr round} {
   if {$round > 1} {
     global_route -start_incremental
     hold_start_cells 1
+    if {[dict get $release repair_routed_slew]} {
+      repair_design
+    }
   }
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
   repair_timing -setup -setup_margin $setup_margin
@@ -552,7 +558,9 @@ for {set round 1} {$round <= 2} {incr round} {
   write_spef $backend_dir/eco_round.spef
   read_timing $backend_dir/eco_round.spef
   report_slacks "eco, routed, round $round"
-  if {[worst_hold] >= 0.0} {
+  set slew_misses [sta::max_slew_violation_count]
+  puts "eco, routed, round $round: $slew_misses pins over their slew limit"
+  if {[worst_hold] >= 0.0 && !([dict get $release repair_routed_slew] && $slew_misses)} {
     break
   }
 }

@@ -241,4 +241,82 @@ to a core edge can leave the access state machine partly reset for one cycle,
 as ``core_rst_n`` can in 1.0, and the next edges in reset clear it. It also
 saw, with both releases' RTL, ``ddc_valid`` stay high over wrong frames after
 core_clk had stopped for about 130 hclk cycles while a write timed out. That
-case is outside the patch and was not followed up; it stays open.
+case was outside the patch. Release 1.2 fixes it (rows Q1 to Q6).
+
+Review of the release 1.2 patch
+-------------------------------
+
+The core clock watch of release 1.2 was reviewed apart from its writing, from
+the specification and the patch. The review ran stops of 1 to 40 core cycles
+at every phase of the beat and of the read against the forwarded clocks, with
+matched, spread and skewed lanes, long stops and multiples of 32 cycles,
+stops in the marker search and around a core reset, a slow drift of the
+forwarded clocks with no stop, and the bench at other core periods. It read
+the crossings and their constraints without a timing run. The patch changed
+once while it was under review (Q3). Rows Q1 to Q6 give what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - A 30-cycle stop timed so that the read at the first edge after the
+       restart becomes snapshot word 2047. The capture completes and SNAP_CTRL
+       reads valid, with an overwritten frame as the last word.
+     - fault
+     - The registered drop also aborts a busy capture, up to the cycles in
+       which the last word goes into its macro.
+     - bench ``test=core_clk_stop`` (snapshot cases) and ``test=fifo``
+   * - Q2
+     - The first version ignored the stall flags for 32 cycles after a core
+       reset, while count alignment streams from about cycle 11. Stops of 30
+       to 96 cycles that start 13 to 27 cycles after the release sent wrong
+       frames with ``ddc_valid`` high.
+     - risk
+     - No window. A second synchronized flag tells the lanes that the core is
+       out of reset, and a lane stops watching while it is low, so no flag
+       rises because of a reset.
+     - bench ``test=core_clk_stop`` (stops after a core reset) and
+       ``test=fifo``
+   * - Q3
+     - A stop of about 5 cycles raises the flags after the restart. With a
+       drop of only the last three frames, frames read after the restart left
+       with ``ddc_valid`` high, their data correct. The bench showed it at
+       the same time.
+     - fault
+     - Fixed while under review: a FIFO error drops every frame in the
+       correction path.
+     - bench ``test=core_clk_stop`` (10 of 3,575 cases failed before)
+   * - Q4
+     - The plan said that a stop under 16 cycles raises no flag and that a
+       late flag shows up to 15 cycles after the restart. Flags rise from 5
+       cycles, and the latest was seen 9 cycles after the restart, in 2,048
+       cases of a single-lane probe.
+     - note
+     - The plan's figures are corrected.
+     - plan, "Core clock watch"
+   * - Q5
+     - The drop drove the clear of the 14 valid flops and the 64-bit output
+       register at the north edge straight from the level compare near the
+       read sides.
+     - risk
+     - The drop is registered. The margin of Q4 leaves room for the cycle.
+     - sign-off ``slack`` on the 1.2 layout
+   * - Q6
+     - The ECO's scan stitching does not check clock-edge polarity, so a new
+       rising-edge lane flop could land between two falling-edge capture
+       flops. In this layout every new lane flop went ahead of a rising-edge
+       flop.
+     - note
+     - Not changed. The scan shift simulation checks every chain of the
+       layout.
+     - ``make eco-eco-scan-shift``
+
+The review found no false flag in normal operation, no dropped frame that
+the specification keeps, and no fault in the stops with lane or core resets
+that the bench covers.

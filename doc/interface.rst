@@ -216,8 +216,10 @@ such a stop, then a core reset                count alignment from the entry cou
 such a stop during the marker search or       the search starts again from the write pointers, so a
 count alignment                               marker already written is lost and the lanes must be
                                               reset
-core_clk stopped within 32 core cycles of     the stall flags are not watched yet, and the level check
-the release of a core reset                   alone applies
+such a stop during a snapshot capture         the capture is aborted (SNAP_CTRL[2]) unless its last
+                                              word was written before the error
+core reset with the lanes running             no stall flag; the write sides stop watching until the
+                                              core is out of reset
 ============================================  ==========================================================
 
 Releases 1.0 and 1.1 have no such watch. After a stop they may go on over

@@ -152,33 +152,41 @@ samples the lane raises its stall flag, and the next change clears it. The
 core takes each flag through a two-flop synchronizer and counts its rise as
 an overflow of that lane, with the FIFO error that follows.
 
+The beat also stands still while the core is in reset, which is no stop. A
+second core flop (``u_align.beat_live_q``), low in reset, goes to the lanes
+through the same synchronizers, and while it is low a lane clears its flag and
+stops watching. A lane starts watching at the first change of the beat after
+that or after its own reset, because its synchronizer shows zeros until then.
+So no flag rises because of a reset, and the core counts every rise from the
+moment that its readers take their pointers.
+
 =====================================================  ==============================
 Figure                                                 Value
 =====================================================  ==============================
 beat period                                            8 core cycles
 equal samples that raise the stall flag                5
+stop that can raise a flag                             5 core cycles or more
 stop that always ends alignment                        16 core cycles or more
-flags ignored after the release of a core reset        32 core cycles
+latest flag seen by the core after the restart         9 core cycles
 =====================================================  ==============================
-
-Only a rise counts, and the flags are ignored for 32 core cycles after a core
-reset, because the beat stands still during the reset and the write sides
-flag that too. By then the beat has cleared them, so count alignment after a
-core reset still works. A lane's write side starts watching at the first
-change after its own reset, because its synchronizer shows zeros until then.
 
 The synchronized pointers show a stop two core cycles after the restart, and
 the reader may read once in between, from a slot that the writer has
-overwritten. A stall flag that rises late shows the stop up to 15 cycles after
-the restart. A FIFO error therefore drops every frame in the correction path,
-as a core reset does. The frames read after the restart and the frames whose
-taps reach into them never reach ``ddc_valid``, and ``ddc_data`` falls with
-it.
+overwritten. A stall flag raised late, by a stop of 5 to 12 cycles, shows up
+to 9 cycles after the restart, while the first frame read after the restart is
+still several cycles from the port. A FIFO error therefore drops every frame in
+the correction path, as a core reset does, one cycle after the error (the
+drop is registered to keep the long wires to the output off the level
+compare). The frames read after the restart and the frames whose taps reach
+into them never reach ``ddc_valid``, and ``ddc_data`` falls with it. The same
+drop aborts a snapshot capture that is busy, up to the cycles in which its
+last word goes into the macro, so a snapshot never holds such a frame.
 
-A stop too short to raise a flag (under 16 core cycles) either ends alignment
-through the level, or it does not, and then nothing has been overwritten. All
-four readers stopped at the same entry, so the stream goes on in order and in
-step, only later, and the FIFO levels and the latency grow by the stop.
+A stop that raises no flag and leaves every level below 7 goes on. Nothing has
+been overwritten, and all four readers stopped at the same entry, so the
+stream goes on in order and in step, only later, and the FIFO levels and the
+latency grow by the stop. Stops of fewer than 16 cycles can go either way,
+depending on the phase of the beat and the levels.
 
 Correction path
 ~~~~~~~~~~~~~~~
@@ -280,7 +288,9 @@ net fans out to all eight macros.
 
 A capture starts at the first aligned frame after the request and ends after
 2,048 frames. If alignment is lost before the end, the capture is aborted and
-the buffer is marked as holding no valid snapshot. Each macro's clock passes
+the buffer is marked as holding no valid snapshot. From release 1.2 a FIFO
+error aborts it as well, until the last word is in its macro (see Core clock
+watch). Each macro's clock passes
 through its own clock gate, which is open only while that macro is written or
 read. The write pipeline has a gate of its own.
 
@@ -664,21 +674,24 @@ core_clk stop case. Make applies it after the 1.1 patch to a copy of 1.1's
 copy, and builds that in a build folder inside 1.1's, so ``rtl/``, ``tb/``,
 ``constraints/`` and the 1.1 patch stay as they are.
 
-The equivalence checker finds 175 changed registers between the netlists
+The equivalence checker finds 199 changed registers between the netlists
 synthesized from 1.1's and 1.2's RTL:
 
 ==========================================  =====  =========================================
 Registers                                   Count  Change
 ==========================================  =====  =========================================
-``u_align.beat_q``, ``watch_wait_q``,       20     new: the beat, the wait after a core
-stall synchronizers, ``stall_last_q``              reset, and the four stall flags' inputs
-each lane's beat synchronizer,              28     new: the watch on each lane's clock
+``u_align.beat_q``, ``beat_live_q``,        17     new: the beat and its live flag, the
+``frame_drop_q``, stall synchronizers,             registered drop, and the four stall
+``stall_last_q``                                   flags' inputs
+each lane's beat synchronizer,              36     new: the watch on each lane's clock
 ``beat_last_q``, ``watching_q``,
 ``quiet_q``, ``stall_q``
 ``u_align`` read pointers, alignment        49     a stall flag's rise is a FIFO error
 state, holds, status and event flags
-``u_corr.valid_q``, ``prev_valid_q``        14     cleared by a FIFO error
+``u_corr.valid_q``, ``prev_valid_q``        14     cleared by the drop
 ``u_corr.ddc_data``                         64     cleared with ``ddc_valid``
+``u_snapshot`` capture control and          19     a busy capture is aborted by the drop
+address count
 ==========================================  =====  =========================================
 
 The ECO stage is the one of release 1.1, with what differs per release in its
@@ -688,8 +701,8 @@ flop. The lanes' 104 capture flops are such registers, so each new flop of a
 lane's watch hangs on a leaf of its lane's tree that clocks no capture flop,
 and the capture flops' clock arrival stays 1.1's. A check on the routed DEF
 (``make eco-eco-capture-clocks``) compares every capture flop, the cells of
-its clock path and their nets with 1.1's. The 28 new lane flops become scan
-flops in the chain of their own lane, and the 20 new core_clk flops join
+its clock path and their nets with 1.1's. The 36 new lane flops become scan
+flops in the chain of their own lane, and the 17 new core_clk flops join
 chains of the core_clk tree.
 
 Power grid

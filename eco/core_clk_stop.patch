@@ -1,8 +1,8 @@
 diff --git a/constraints/tiadc_corrector_func.sdc b/constraints/tiadc_corrector_func.sdc
-index 4cdde9d..88d0956 100644
+index 4cdde9d..45128a2 100644
 --- a/constraints/tiadc_corrector_func.sdc
 +++ b/constraints/tiadc_corrector_func.sdc
-@@ -134,6 +134,17 @@ foreach lane $lanes {
+@@ -134,6 +134,18 @@ foreach lane $lanes {
    # FIFO entries, read through the multiplexer once the synchronized pointer shows them written
    set_max_delay -ignore_clock_latency $core_period -from [get_pins u_lane$lane.storage_q*/CLK] -to [get_clocks core_clk]
    set_false_path -hold -from [get_pins u_lane$lane.storage_q*/CLK] -to [get_clocks core_clk]
@@ -12,11 +12,12 @@ index 4cdde9d..88d0956 100644
 +}
 +
 +# Core beat, core clock to forwarded clocks (1.2)
-+# One flop that toggles every four core cycles feeds a two-flop synchronizer
-+# in each lane. Bounded by the core period like the other crossings.
++# The beat, a flop that toggles every four core cycles, and the flag that the
++# core is out of reset feed two-flop synchronizers in each lane. Bounded by
++# the core period like the other crossings.
 +foreach lane $lanes {
-+  set_max_delay -ignore_clock_latency $core_period -from [get_pins u_align.beat_q*/CLK] -to [get_pins u_lane$lane.u_beat_sync.sync_stage1_q*/D]
-+  set_false_path -hold -from [get_pins u_align.beat_q*/CLK] -to [get_pins u_lane$lane.u_beat_sync.sync_stage1_q*/D]
++  set_max_delay -ignore_clock_latency $core_period -from [get_pins u_align.beat_*/CLK] -to [get_pins u_lane$lane.u_beat_sync.sync_stage1_q*/D]
++  set_false_path -hold -from [get_pins u_align.beat_*/CLK] -to [get_pins u_lane$lane.u_beat_sync.sync_stage1_q*/D]
  }
  
  # Bus access and settings, bus clock to core clock
@@ -61,58 +62,63 @@ index 5fe1cfd..39f24d4 100644
      end else begin
        ddc_data <= valid_q[LATENCY-2] ? trimmed : '0;
 diff --git a/rtl/tiadc_corrector.sv b/rtl/tiadc_corrector.sv
-index 0c54dec..b8cc735 100644
+index 0c54dec..71ab50f 100644
 --- a/rtl/tiadc_corrector.sv
 +++ b/rtl/tiadc_corrector.sv
-@@ -96,6 +96,8 @@ module tiadc_corrector
+@@ -96,6 +96,9 @@ module tiadc_corrector
    logic [3:0][FIFO_ADDR_W-1:0] rd_addr;
    logic [3:0][ENTRY_W-1:0] rd_entry;
    logic [3:0][FIFO_PTR_W-1:0] wr_ptr_gray;
 +  logic core_beat;
++  logic core_live;
 +  logic [3:0] lane_stall;
  
    tiadc_lane_capture u_lane0 (
      .fwd_clk     (fwd_clk0),
-@@ -105,7 +107,9 @@ module tiadc_corrector
+@@ -105,7 +108,10 @@ module tiadc_corrector
      .lane_ovr    (lane0_ovr),
      .rd_addr     (rd_addr[0]),
      .rd_entry    (rd_entry[0]),
 -    .wr_ptr_gray (wr_ptr_gray[0])
 +    .wr_ptr_gray (wr_ptr_gray[0]),
 +    .core_beat   (core_beat),
++    .core_live   (core_live),
 +    .stall       (lane_stall[0])
    );
  
    tiadc_lane_capture u_lane1 (
-@@ -116,7 +120,9 @@ module tiadc_corrector
+@@ -116,7 +122,10 @@ module tiadc_corrector
      .lane_ovr    (lane1_ovr),
      .rd_addr     (rd_addr[1]),
      .rd_entry    (rd_entry[1]),
 -    .wr_ptr_gray (wr_ptr_gray[1])
 +    .wr_ptr_gray (wr_ptr_gray[1]),
 +    .core_beat   (core_beat),
++    .core_live   (core_live),
 +    .stall       (lane_stall[1])
    );
  
    tiadc_lane_capture u_lane2 (
-@@ -127,7 +133,9 @@ module tiadc_corrector
+@@ -127,7 +136,10 @@ module tiadc_corrector
      .lane_ovr    (lane2_ovr),
      .rd_addr     (rd_addr[2]),
      .rd_entry    (rd_entry[2]),
 -    .wr_ptr_gray (wr_ptr_gray[2])
 +    .wr_ptr_gray (wr_ptr_gray[2]),
 +    .core_beat   (core_beat),
++    .core_live   (core_live),
 +    .stall       (lane_stall[2])
    );
  
    tiadc_lane_capture u_lane3 (
-@@ -138,11 +146,14 @@ module tiadc_corrector
+@@ -138,11 +150,15 @@ module tiadc_corrector
      .lane_ovr    (lane3_ovr),
      .rd_addr     (rd_addr[3]),
      .rd_entry    (rd_entry[3]),
 -    .wr_ptr_gray (wr_ptr_gray[3])
 +    .wr_ptr_gray (wr_ptr_gray[3]),
 +    .core_beat   (core_beat),
++    .core_live   (core_live),
 +    .stall       (lane_stall[3])
    );
  
@@ -122,11 +128,12 @@ index 0c54dec..b8cc735 100644
    logic [3:0][SAMPLE_W-1:0] frame_sample;
    logic [FRAME_RAW_W-1:0] frame_raw;
    logic aligned;
-@@ -157,9 +168,12 @@ module tiadc_corrector
+@@ -157,9 +173,13 @@ module tiadc_corrector
      .rst_n          (core_rst_sync_n),
      .lane_rst_n     (lane_rst_sync_n),
      .wr_ptr_gray    (wr_ptr_gray),
 +    .core_beat      (core_beat),
++    .core_live      (core_live),
 +    .lane_stall     (lane_stall),
      .rd_addr        (rd_addr),
      .rd_entry       (rd_entry),
@@ -135,7 +142,7 @@ index 0c54dec..b8cc735 100644
      .frame_sample   (frame_sample),
      .frame_raw      (frame_raw),
      .aligned        (aligned),
-@@ -204,6 +218,7 @@ module tiadc_corrector
+@@ -204,6 +224,7 @@ module tiadc_corrector
      .clk       (core_clk),
      .rst_n     (core_rst_sync_n),
      .in_valid  (frame_valid),
@@ -143,8 +150,16 @@ index 0c54dec..b8cc735 100644
      .in_sample (frame_sample),
      .delay     (delay),
      .gain      (gain),
+@@ -238,6 +259,7 @@ module tiadc_corrector
+     .frame_valid    (frame_valid),
+     .frame_raw      (frame_raw),
+     .aligned        (aligned),
++    .frame_drop     (frame_drop),
+     .capture_start  (capture_start),
+     .capture_busy   (capture_busy),
+     .capture_done   (capture_done),
 diff --git a/rtl/tiadc_lane_align.sv b/rtl/tiadc_lane_align.sv
-index d123c22..3dcf9f4 100644
+index d123c22..e32b225 100644
 --- a/rtl/tiadc_lane_align.sv
 +++ b/rtl/tiadc_lane_align.sv
 @@ -5,7 +5,10 @@
@@ -159,11 +174,12 @@ index d123c22..3dcf9f4 100644
  module tiadc_lane_align
    import tiadc_pkg::*;
  (
-@@ -13,9 +16,12 @@ module tiadc_lane_align
+@@ -13,9 +16,13 @@ module tiadc_lane_align
    input  logic                              rst_n,
    input  logic [3:0]                        lane_rst_n,
    input  logic [3:0][FIFO_PTR_W-1:0]        wr_ptr_gray,
 +  output logic                              core_beat,
++  output logic                              core_live,
 +  input  logic [3:0]                        lane_stall,
    output logic [3:0][FIFO_ADDR_W-1:0]       rd_addr,
    input  logic [3:0][ENTRY_W-1:0]           rd_entry,
@@ -172,14 +188,13 @@ index d123c22..3dcf9f4 100644
    output logic [3:0][SAMPLE_W-1:0]          frame_sample,
    output logic [FRAME_RAW_W-1:0]            frame_raw,
    output logic                              aligned,
-@@ -66,6 +72,10 @@ module tiadc_lane_align
+@@ -66,6 +73,9 @@ module tiadc_lane_align
    logic [3:0] hold_q;
    logic [3:0] level_ok_q;
    logic [3:0] drop;
 +  logic [3:0] stall_sync;
 +  logic [3:0] stall_last_q;
 +  logic [3:0] stalled;
-+  logic       watch_ready;
  
    // Per-lane pointers and levels
    for (genvar k = 0; k < 4; k++) begin : g_lane
@@ -207,69 +222,79 @@ index d123c22..3dcf9f4 100644
 +      end
 +    end
 +
-+    assign stalled[k] = stall_sync[k] && !stall_last_q[k] && watch_ready;
++    assign stalled[k] = stall_sync[k] && !stall_last_q[k];
 +    assign overflow[k] = ready_q[k] && !lane_reset[k] && ((level[k] >= FIFO_PTR_W'(OVERFLOW_LEVEL)) || stalled[k]);
      assign start_level_reached[k] = ready_q[k] && (level[k] >= FIFO_PTR_W'(START_LEVEL));
  
      assign head_marker[k] = (rd_entry[k][FIRST_LSB +: RAW_W] == MARKER);
-@@ -197,6 +227,28 @@ module tiadc_lane_align
+@@ -197,6 +227,26 @@ module tiadc_lane_align
      end
    end
  
 +  // Core beat for the write sides
-+  // The beat stands still during a core reset, so the write sides flag a
-+  // stall then. Their flags are ignored until 32 cycles after the release,
-+  // by when the beat has cleared them.
++  // The beat stands still during a core reset too, so a second flag tells
++  // the write sides that the core is out of reset and the beat means
++  // something. With core_clk stopped it keeps its value.
 +  logic [2:0] beat_q;
-+  logic [4:0] watch_wait_q;
++  logic       beat_live_q;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      beat_q <= '0;
-+      watch_wait_q <= '0;
++      beat_live_q <= 1'b0;
 +    end else begin
 +      beat_q <= beat_q + 1'b1;
-+      if (!watch_ready) begin
-+        watch_wait_q <= watch_wait_q + 1'b1;
-+      end
++      beat_live_q <= 1'b1;
 +    end
 +  end
 +
 +  assign core_beat = beat_q[2];
-+  assign watch_ready = &watch_wait_q;
++  assign core_live = beat_live_q;
 +
    // Read pointers.
    // A FIFO error flushes every reader to its write pointer, because an
    // overrun head can no longer be trusted.
-@@ -267,6 +319,12 @@ module tiadc_lane_align
+@@ -267,6 +317,23 @@ module tiadc_lane_align
    end
  
    assign frame_valid = frame_valid_q;
 +
 +  // Frames read before an error was seen may hold overwritten entries,
 +  // because the synchronized pointers show a core_clk stop two cycles after
-+  // the restart and a stall flag up to fifteen. The correction path drops
-+  // every frame that it holds.
-+  assign frame_drop = fifo_error;
++  // the restart and a late stall flag up to nine. The correction path drops
++  // every frame that it holds and the snapshot aborts its capture, a cycle
++  // after the error to keep its long wires off the level compare.
++  logic frame_drop_q;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      frame_drop_q <= 1'b0;
++    end else begin
++      frame_drop_q <= fifo_error;
++    end
++  end
++
++  assign frame_drop = frame_drop_q;
    assign frame_raw = frame_raw_q;
  
    for (genvar k = 0; k < 4; k++) begin : g_sample
 diff --git a/rtl/tiadc_lane_capture.sv b/rtl/tiadc_lane_capture.sv
-index b71aa18..6a67d53 100644
+index b71aa18..faaa77c 100644
 --- a/rtl/tiadc_lane_capture.sv
 +++ b/rtl/tiadc_lane_capture.sv
-@@ -14,7 +14,9 @@ module tiadc_lane_capture
+@@ -14,7 +14,10 @@ module tiadc_lane_capture
    input  logic                   lane_ovr,
    input  logic [FIFO_ADDR_W-1:0] rd_addr,
    output logic [ENTRY_W-1:0]     rd_entry,
 -  output logic [FIFO_PTR_W-1:0]  wr_ptr_gray
 +  output logic [FIFO_PTR_W-1:0]  wr_ptr_gray,
 +  input  logic                   core_beat,
++  input  logic                   core_live,
 +  output logic                   stall
  );
  
    // Write-side reset
-@@ -93,4 +95,48 @@ module tiadc_lane_capture
+@@ -93,4 +96,52 @@ module tiadc_lane_capture
    // Read multiplexer for the core side
    assign rd_entry = storage_q[rd_addr];
  
@@ -278,20 +303,20 @@ index b71aa18..6a67d53 100644
 +  // near its edge may resolve either way, so up to three equal samples are
 +  // normal. Five equal samples mean that core_clk has stopped and that the
 +  // reader may fall a whole FIFO behind, which its level cannot show. The
-+  // watch starts at the first change after the reset, because the
-+  // synchronizer shows zeros until then.
-+  logic       beat_sync;
++  // watch rests while the core is in reset, and starts again at the first
++  // change after that or after this side's own reset.
++  logic [1:0] beat_sync;
 +  logic       beat_last_q;
 +  logic       watching_q;
 +  logic [1:0] quiet_q;
 +  logic       stall_q;
 +
 +  tiadc_sync #(
-+    .WIDTH (1)
++    .WIDTH (2)
 +  ) u_beat_sync (
 +    .clk   (fwd_clk),
 +    .rst_n (rst_n),
-+    .d     (core_beat),
++    .d     ({core_live, core_beat}),
 +    .q     (beat_sync)
 +  );
 +
@@ -302,8 +327,12 @@ index b71aa18..6a67d53 100644
 +      quiet_q <= '0;
 +      stall_q <= 1'b0;
 +    end else begin
-+      beat_last_q <= beat_sync;
-+      if (beat_sync != beat_last_q) begin
++      beat_last_q <= beat_sync[0];
++      if (!beat_sync[1]) begin
++        watching_q <= 1'b0;
++        quiet_q <= '0;
++        stall_q <= 1'b0;
++      end else if (beat_sync[0] != beat_last_q) begin
 +        watching_q <= 1'b1;
 +        quiet_q <= '0;
 +        stall_q <= 1'b0;
@@ -318,6 +347,50 @@ index b71aa18..6a67d53 100644
 +  assign stall = stall_q;
 +
  endmodule
+diff --git a/rtl/tiadc_snapshot.sv b/rtl/tiadc_snapshot.sv
+index 15072d9..ff2cce8 100644
+--- a/rtl/tiadc_snapshot.sv
++++ b/rtl/tiadc_snapshot.sv
+@@ -15,6 +15,7 @@ module tiadc_snapshot
+   input  logic                    frame_valid,
+   input  logic [FRAME_RAW_W-1:0]  frame_raw,
+   input  logic                    aligned,
++  input  logic                    frame_drop,
+   input  logic                    capture_start,
+   output logic                    capture_busy,
+   output logic                    capture_done,
+@@ -42,8 +43,12 @@ module tiadc_snapshot
+   logic                   take_frame;
+   logic                   lost;
+ 
++  // A FIFO error aborts the capture until the last word is in, because the
++  // frames taken just before it may hold overwritten entries. The drop comes
++  // a cycle after the error, and the drain still waits for one seen a cycle
++  // later than that.
+   assign take_frame = busy_q && !last_q && aligned && frame_valid;
+-  assign lost = busy_q && !last_q && (!aligned || (started_q && !frame_valid));
++  assign lost = busy_q && (frame_drop || (!last_q && (!aligned || (started_q && !frame_valid))));
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+@@ -68,6 +73,8 @@ module tiadc_snapshot
+         snapshot_valid <= 1'b0;
+       end else if (lost) begin
+         busy_q <= 1'b0;
++        last_q <= 1'b0;
++        drain_q <= '0;
+         capture_abort <= 1'b1;
+       end else if (take_frame) begin
+         started_q <= 1'b1;
+@@ -79,7 +86,7 @@ module tiadc_snapshot
+       end
+ 
+       // Done once the last word is in its macro
+-      if (drain_q[1]) begin
++      if (drain_q[1] && !lost) begin
+         busy_q <= 1'b0;
+         last_q <= 1'b0;
+         capture_done <= 1'b1;
 diff --git a/tb/tiadc_converter_model.sv b/tb/tiadc_converter_model.sv
 index b240806..8fcaf76 100644
 --- a/tb/tiadc_converter_model.sv

@@ -32,23 +32,24 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "release 1.2 changes 1.1 by a functional ECO; the removed cells are listed with their reason in the second include"
 
 # The patch's own count, from the cone extraction that comes before the
-# layout: 175 registers change, 48 of them new, and their cones hold 981
-# cells and read 871 nets from outside. Repair may add up to five buffers on
-# each of the 175 register inputs that the cones drive, which bounds the cells
-# added at 981 + 48 + 5 x 175 = 1,904. The nets that these cells drive or read
-# are at most 1,904 + 871 = 2,775, and the router may move as many neighbours
-# out of their way again, so the nets routed anew are bounded at 5,550.
+# layout: 199 registers change, 53 of them new, and their cones hold 1,055
+# cells and read 896 nets from outside. Repair may add up to five buffers on
+# each of the 199 register inputs that the cones drive, which bounds the cells
+# added at 1,055 + 53 + 5 x 199 = 2,103. The nets that these cells drive or
+# read are at most 2,103 + 896 = 2,999, and the router may move as many
+# neighbours out of their way again, so the nets routed anew are bounded at
+# 5,998.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1904
+max = 2103
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5550
+max = 5998
 
 # Both SRAMs have a typical view only. The kit's fakeram7_128x64 ships no
 # usable model, so both take the project's own.

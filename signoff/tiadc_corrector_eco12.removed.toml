@@ -47,14 +47,21 @@ except = [
   "_055679_",
   "_055680_",
   "_055681_",
+  "_056130_",
+  "_056131_",
+  "_056136_",
+  "_056137_",
+  "_057728_",
   "_062197_",
   "_062198_",
   "_062200_",
   "_062201_",
   "_062202_",
   "_062203_",
+  "_063823_",
   "_063834_",
   "_064216_",
+  "_065063_",
   "_067017_",
   "_067018_",
   "_067019_",
@@ -114,6 +121,14 @@ except = [
   "_069042_",
   "_069045_",
   "_069057_",
+  "_069720_",
+  "_069721_",
+  "_069722_",
+  "_069723_",
+  "_069724_",
+  "_069725_",
+  "_069726_",
+  "_069729_",
   "_069971_",
   "_069974_",
   "_069977_",
@@ -192,6 +207,11 @@ except = [
   "_077540_",
   "_077543_",
   "_077544_",
+  "_078993_",
+  "_079037_",
+  "_079171_",
+  "_079172_",
+  "_079180_",
   "_079195_",
   "_079196_",
   "_079197_",
@@ -205,6 +225,10 @@ except = [
   "_079205_",
   "_079206_",
   "_079207_",
+  "_079212_",
+  "_079214_",
+  "_079215_",
+  "_079232_",
   "_079743_",
   "_079746_",
   "_080448_",
@@ -270,6 +294,22 @@ except = [
   "_082202_",
   "_082203_",
   "_082204_",
+  "_082967_",
+  "_082968_",
+  "_082971_",
+  "_082972_",
+  "_082973_",
+  "_082974_",
+  "_082975_",
+  "_082976_",
+  "_082977_",
+  "_082978_",
+  "_082979_",
+  "_082980_",
+  "_082981_",
+  "_082982_",
+  "_082983_",
+  "_082986_",
   "_083698_",
   "_083699_",
   "_083700_",
@@ -364,6 +404,8 @@ except = [
   "_085291_",
   "_085308_",
   "_085309_",
+  "_085353_",
+  "_085354_",
   "_085644_",
   "_085645_",
   "_086140_",
@@ -434,9 +476,14 @@ except = [
   "rebuffer2732",
   "rebuffer3370",
   "rebuffer3371",
+  "rebuffer3417",
   "rebuffer3430",
   "rebuffer3431",
   "rebuffer3949",
   "rebuffer8270",
   "rebuffer8271",
+  "remap4422",
+  "remap4423",
+  "remap8027",
+  "remap8028",
 ]

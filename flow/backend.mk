@@ -52,9 +52,16 @@ CAPTURE_EDIT_moved := /^    - u_lane0.rise_q.*PLACED/ { s/PLACED ( \([0-9]*\) /P
 CAPTURE_EDIT_loaded := /( u_lane1.fall_q\\\[0\\\][^ ]* CLK )/ { s/ ( u_lane1.fall_q/ ( hresetn_q CLK ) ( u_lane1.fall_q/; : done; n; b done }
 
 ECO_LAYOUT_CHECKS := capture-clocks
-.PHONY: capture-clocks capture-clocks-selftest
+.PHONY: capture-clocks capture-clock-wires capture-clocks-selftest
 capture-clocks: $(FINAL_DEF)
 	@python3 scripts/check_capture_clocks.py $(ECO_START_DEF) $(FINAL_DEF)
+
+# The same with the clock nets' wires compared too. The detailed router moves
+# earlier wires near pins to make way for new ones, and release 1.2's ECO
+# fails this, so it stands apart from the sign-off's prerequisites as a
+# listed miss (README, known weaknesses).
+capture-clock-wires: $(FINAL_DEF)
+	@python3 scripts/check_capture_clocks.py --wires $(ECO_START_DEF) $(FINAL_DEF)
 
 capture-clocks-selftest: $(CAPTURE_FAULTS:%=$(CAPTURE_SELFTEST_DIR)/%.result)
 

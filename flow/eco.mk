@@ -70,7 +70,7 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) THREADS=$(THREADS) RELE
 eco-%: $(ECO_PATCHED)
 	+$(ECO_MAKE) $*
 
-ECO_LAYOUT_TARGETS := cones holds capture-clocks capture-clocks-selftest final gds handoff targets lane-spread clock-tree slvt-share utilization \
+ECO_LAYOUT_TARGETS := cones holds capture-clocks capture-clock-wires capture-clocks-selftest final gds handoff targets lane-spread clock-tree slvt-share utilization \
   check-floorplan equivalence-final scan-shift signoff-layout release-views final-picture
 $(ECO_LAYOUT_TARGETS:%=eco-%) $(ECO_LAYOUT_TARGETS:%=eco-eco-%): $(BACKEND_DIR)/final.odb $(NETLIST) $(FLOORPLAN_START).odb
 

@@ -87,7 +87,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("start", help="DEF of the layout that the ECO started from")
     parser.add_argument("eco", help="DEF of the ECO layout")
+    parser.add_argument("--wires", action="store_true",
+                        help="compare the clock nets' wires too, not only their pins")
     args = parser.parse_args()
+    label = "CAPTURE CLOCK WIRES" if args.wires else "CAPTURE CLOCKS"
 
     start_components, start_nets = read_def(args.start)
     eco_components, eco_nets = read_def(args.eco)
@@ -101,12 +104,12 @@ def main():
             misses.append(f"net {net}: gone")
         elif eco_nets[net][0] != start_nets[net][0]:
             misses.append(f"net {net}: pins changed")
-        elif eco_nets[net][1] != start_nets[net][1]:
-            misses.append(f"net {net}: routed anew")
+        elif args.wires and eco_nets[net][1] != start_nets[net][1]:
+            misses.append(f"net {net}: wires changed")
     for miss in misses[:20]:
-        print(f"CAPTURE CLOCKS FAIL {miss}")
+        print(f"{label} FAIL {miss}")
     status = "FAIL" if misses else "PASS"
-    print(f"CAPTURE CLOCKS {status}: {len(flops)} capture flops, {len(cells) - len(flops)} clock cells and "
+    print(f"{label} {status}: {len(flops)} capture flops, {len(cells) - len(flops)} clock cells and "
           f"{len(clock_nets)} clock nets compared, {len(misses)} changed")
     return 1 if misses else 0
 

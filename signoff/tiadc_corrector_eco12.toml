@@ -98,6 +98,25 @@ from = ["core_rst_n"]
 to = ["u_ahb.u_core_rst_seen.sync_stage1_q*"]
 reason = "the bus side follows the raw core reset through a two-flop synchronizer to answer ERROR while the core is in reset"
 
+# The ECO copies each lane's reset bypass mux (test_mode ? rst_in : s, with s
+# the reset synchronizer's second stage) from the resynthesized netlist into
+# the data logic of the new watch flops. Synthesis merged the mux there into
+# gates that also read the raw lane reset in a redundant term: in lane 0 an
+# OA222 giving the active-high reset (!test_mode | !rst_in) & (test_mode |
+# !s) & (!rst_in | !s), which with test_mode low is !s & (!rst_in | !s) = !s.
+# The structural search follows that term. With test_mode low the flops'
+# next state does not depend on rst_in: the equivalence proofs hold the
+# netlist to the RTL, where the mux passes s alone. And rst_in falls only
+# together with the asynchronous clear of s, as for every register behind
+# the synchronizer, and rises while s is still low, which holds the gates'
+# output at reset whatever rst_in does.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
+to = ["u_lane*.beat_last_q", "u_lane*.quiet_q*", "u_lane*.stall_q", "u_lane*.watching_q", "u_lane*.u_beat_sync.sync_stage*"]
+reason = "the raw lane reset reaches the core clock watch's flops only through a redundant term of the resynthesized reset bypass mux; with test_mode low their next state does not depend on it (equivalence proofs against the RTL), and it changes only with the asynchronous clear of the synchronizer that the mux passes"
+
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
@@ -123,9 +142,9 @@ reason = "FIFO entries, read only once the synchronized write pointer shows them
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_align.beat_q*"]
+from = ["u_align.beat_q*", "u_align.beat_live_q"]
 to = ["u_lane0.u_beat_sync.sync_stage1_q*", "u_lane1.u_beat_sync.sync_stage1_q*", "u_lane2.u_beat_sync.sync_stage1_q*", "u_lane3.u_beat_sync.sync_stage1_q*"]
-reason = "core beat, one flop that changes every four core cycles, into a two-flop synchronizer in each lane; the lane flags a stopped core_clk after five equal samples"
+reason = "core beat, one flop that changes every four core cycles, and the core's live flag, a level that falls in core reset, each into a two-flop synchronizer in each lane; the lane flags a stopped core_clk after five equal samples of the beat, and only while the flag is high"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -27,3 +27,17 @@ tiadc_corrector_eco,setup_slack_ns,0.03308
 tiadc_corrector_eco,synth_cells,46278
 tiadc_corrector_eco,timed_endpoints,42788
 tiadc_corrector_eco,wire_length_um,329311
+tiadc_corrector_eco12,bench_samples_per_cycle,4
+tiadc_corrector_eco12,cell_area_um2,8474.23
+tiadc_corrector_eco12,core_area_um2,21164.5
+tiadc_corrector_eco12,die_area_um2,22062.6
+tiadc_corrector_eco12,excepted_endpoints,716
+tiadc_corrector_eco12,exceptions,34
+tiadc_corrector_eco12,hold_slack_ns,0.007503
+tiadc_corrector_eco12,max_delays_ns,2.4414
+tiadc_corrector_eco12,period_ns,0.8138
+tiadc_corrector_eco12,power_mw,90.4514
+tiadc_corrector_eco12,setup_slack_ns,0.03299
+tiadc_corrector_eco12,synth_cells,46274
+tiadc_corrector_eco12,timed_endpoints,43000
+tiadc_corrector_eco12,wire_length_um,363399

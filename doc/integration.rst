@@ -314,38 +314,41 @@ before ``ddc_valid`` comes back. A FIFO error of any cause now also drops the
 frames still in the correction path, so ``ddc_valid`` falls up to 15 cycles
 earlier than in 1.1 after an overflow, an underflow or such a stop.
 
-The ECO adds 28 flops on the lane trees and 20 on the core_clk tree, each a
-scan flop on a chain of its own tree, which changes the chains' lengths and
-their inversion:
+The ECO adds 36 flops on the lane trees (nine a lane) and 17 on the core_clk
+tree, each a scan flop on a chain of its own tree, which changes the chains'
+lengths and their inversion (``make eco-eco-scan-shift`` in the build of
+run 13):
 
 =====  =====  ==============
 Chain  Flops  Shifted bit
 =====  =====  ==============
-0      1,311  inverted
-1      1,328  as shifted in
-2      1,311  inverted
-3      1,314  as shifted in
+0      1,315  inverted
+1      1,324  as shifted in
+2      1,313  inverted
+3      1,317  inverted
 4      1,304  as shifted in
 5      1,304  as shifted in
 6      1,304  as shifted in
 7      1,302  as shifted in
 =====  =====  ==============
 
-The lanes' capture flops and their clock paths are 1.1's cell for cell and
-wire for wire. The new lane flops hang on other leaves of their lane's tree,
+The lanes' capture flops and the cells of their clock paths are 1.1's cell
+for cell, and their clock nets connect the same pins. The router moved the
+wires of 6 of those 24 nets near pins, by a short jog or a via shifted
+along a pin (``make eco-eco-capture-clock-wires``). The new lane flops hang on other leaves of their lane's tree,
 some at the far end of a leaf, so the latest insertion delay of the lane
 trees grows while the earliest stays. Insertion delays of release 1.2 (``make
-eco-eco-handoff``):
+eco-eco-handoff`` in the build of run 13):
 
 ==========  ===========  ===============================  ===============================
 Clock       Clock pins   SS: earliest, mean, latest (ps)  FF: earliest, mean, latest (ps)
 ==========  ===========  ===============================  ===============================
-core_clk    9,070        205.7, 233.1, 317.3              123.8, 143.8, 182.9
-fwd_clk0    297          62.1, 73.7, 85.6                 37.2, 45.1, 52.4
-fwd_clk1    297          59.7, 71.9, 82.5                 35.2, 44.1, 50.7
-fwd_clk2    297          60.6, 73.6, 91.4                 35.9, 44.9, 57.1
-fwd_clk3    297          60.4, 73.3, 99.0                 36.0, 44.6, 63.5
-hclk        255          93.7, 106.5, 119.6               54.1, 63.1, 71.4
+core_clk    9,067        205.9, 233.4, 319.1              123.9, 143.9, 183.9
+fwd_clk0    299          62.2, 74.0, 87.3                 37.3, 45.2, 53.6
+fwd_clk1    299          60.1, 72.5, 83.6                 35.3, 44.4, 51.4
+fwd_clk2    299          60.3, 73.6, 92.2                 35.8, 44.9, 57.8
+fwd_clk3    299          60.4, 73.5, 98.7                 36.0, 44.8, 63.4
+hclk        255          93.7, 106.5, 119.6               54.2, 63.1, 71.4
 ==========  ===========  ===============================  ===============================
 
 The checks of ``make handoff`` (and ``make check-handoff``) are:

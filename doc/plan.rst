@@ -701,7 +701,11 @@ flop. The lanes' 104 capture flops are such registers, so each new flop of a
 lane's watch hangs on a leaf of its lane's tree that clocks no capture flop,
 and the capture flops' clock arrival stays 1.1's. A check on the routed DEF
 (``make eco-eco-capture-clocks``) compares every capture flop, the cells of
-its clock path and their nets with 1.1's. The 36 new lane flops become scan
+its clock path and their nets' pins with 1.1's. The detailed router may still
+move an earlier wire near a pin to make way for a new one, with the net kept
+as it was (dont_touch and routing it first did not stop it), so the wires of
+those nets are compared apart (``make eco-eco-capture-clock-wires``), and a
+change there is listed with the release. The 36 new lane flops become scan
 flops in the chain of their own lane, and the 17 new core_clk flops join
 chains of the core_clk tree.
 

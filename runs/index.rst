@@ -24,6 +24,8 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
 11     release 1.0, --release      sign-off     +33.3     0         +6.5       0         0      8,352        53,232
 12     release 1.1, ECO on 1.0,    sign-off     +33.1     0         +8.9       0         0      8,352        53,287
        --release (d)
+13     release 1.2, ECO on 1.1,    sign-off     +33.0     0         +7.5       0         0      8,474        54,335
+       --release (e)
 =====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
@@ -31,16 +33,22 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
 (c) Sign-off's slack and electrical checks only.
 (d) The same build signed off release 1.0 again, with run 11's figures; the
     row gives release 1.1's.
+(e) The same build signed off releases 1.0 and 1.1 again, with run 12's
+    figures; the row gives release 1.2's.
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_committed_flow.rst``,
 ``05_routed_first_signoff.rst``, ``06_signoff_pass.rst``,
 ``07_hold_repair.rst``, ``08_rebuild_run06.rst``, ``09_closure_record.rst``,
-``10_clean_rebuild.rst``, ``11_release.rst``, ``12_release_1_1.rst``. Runs 05 to 12 give
-sign-off's figures with extracted parasitics. The DRC column of runs 05, 06 and 08 to 12
+``10_clean_rebuild.rst``, ``11_release.rst``, ``12_release_1_1.rst``,
+``13_release_1_2.rst``. Runs 05 to 13 give
+sign-off's figures with extracted parasitics. The DRC column of runs 05, 06 and 08 to 13
 counts judged markers (about
 24,000 more lie in rules that stock blocks break too), and that of run 07
 the router's own rule violations.
 ``signoff.csv`` holds the main figures of run 09 for release 1.0, and those of
 release 1.1's layout (``tiadc_corrector_eco``), recorded before run 12 on the
-same ECO layout.
+same ECO layout, and those of release 1.2's layout (``tiadc_corrector_eco12``),
+recorded before run 13 by a development sign-off of the same ECO layout, which
+failed only on crossings that the configuration did not yet list (the core's
+live flag and the lane resets' redundant term, both listed since).

@@ -10,41 +10,44 @@ estimator measures the remaining mismatch from snapshots held in eight SRAMs
 and steps the corrections. An AHB-Lite slave on a 300 MHz clock holds the
 settings.
 
-![Routed layout, release 1.1 (run 12)](doc/layout_final.png)
+![Routed layout, release 1.2 (run 13)](doc/layout_final.png)
 
-Release 1.1 (commit 97ad9c1) is release 1.0 (commit d75eda3) with one fix
-made after sign-off as a functional ECO on the routed 1.0 layout: a bus reset
-now also resets the core side of the bus handshakes, so core_clk may stop and
-restart at any time around it. Run 12 built both releases from a clean clone
-into an empty build folder with one `make signoff SIGNOFF_ARGS=--release`,
-and both give SIGNOFF PASS under the release bars at both corners in both
-modes. The project's own target checks pass on both layouts.
+Release 1.2 (commit 113fa5f) is release 1.1 with a second fix made as a
+functional ECO on the routed 1.1 layout: each lane's write side watches
+core_clk, so a core_clk stop while the lanes run ends alignment instead of
+sending overwritten or out-of-step frames. Release 1.1 (commit 97ad9c1) is
+release 1.0 (commit d75eda3) with the first: a bus reset also resets the core
+side of the bus handshakes, so core_clk may stop and restart at any time
+around it. Run 13 built all three releases from a clean clone into an empty
+build folder with one `make signoff SIGNOFF_ARGS=--release`, and each gives
+SIGNOFF PASS under the release bars at both corners in both modes. The
+project's own target checks pass on all three layouts.
 
 ## Targets
 
-Each figure comes from run 12, the release build of commit 97ad9c1, which
-built release 1.0's layout byte for byte as run 11 did and then the ECO of
-release 1.1.
+Each figure comes from run 13, the release build of commit 113fa5f, which
+built the layouts of releases 1.0 and 1.1 byte for byte as run 12 did and
+then the ECO of release 1.2.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Made by |
-|---|---|---|---|---|
-| throughput | 4 samples per core cycle | 4 | 4 | bench run `test=workload` |
-| latency, FIFO read to port | at most 18 core cycles | 16 (15 for the first half of an entry) | 16 (15) | `make latency` |
-| setup, every mode and corner | 0 ps or better | +33.3 ps worst (func, SS), TNS 0 | +33.1 ps worst (func, SS), TNS 0 | sign-off `slack` |
-| hold, every mode and corner | 0 ps or better | +6.5 ps worst (func and shift, FF) | +8.9 ps worst (func and shift, FF) | sign-off `slack` |
-| lane spread | 50 ps per lane, SS and FF | 3.3 to 7.1 ps | 3.3 to 7.1 ps | `make lane-spread` |
-| core_clk tree | insertion 350 ps, skew 80 ps (SS) | 313.9 ps, 72.8 ps | 314.6 ps, 72.8 ps | `make clock-tree` |
-| starting utilization | 56% | 55.70% | 1.0's start | `make check-floorplan` |
-| die area | at most 22,063 um2 | 22,062.6 um2 (210.06 x 105.03 um) | the same | sign-off `goals` |
-| size | about 50,000 placed cells | 48,745 before the clock tree, 53,232 routed, `FIR_TAPS` = 6 | 53,287 routed | flow log, sign-off `size` |
-| SLVT share | at most 35% of cells | 9.8% | 9.9% | `make slvt-share` |
-| static IR drop | 3% per rail | 0.63% worst rail (estimate) | 0.63% worst rail (estimate) | sign-off `ir` |
-| routing layers | M1 to M7 | signal M2 to M7, grid to M7 | the same | sign-off `routing` |
-| scan | full scan, 8 chains | 10,429 flops, chains of 1,301 to 1,304, shift simulation passes | 10,430 flops, chains of 1,302 to 1,304, passes | `make scan-shift` |
-| coverage | 90% lines and branches | 99.3% of lines, 98.9% of branches | 99.3% of lines, 98.9% of branches | sign-off `coverage` |
-| mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
-| bench time | 40 s for the 12 runs | 23.0 s | 25.0 s (the bus-reset test grew) | sign-off `bench` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks passed | SIGNOFF PASS with `--release`, 31 checks passed | `make signoff` |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Made by |
+|---|---|---|---|---|---|
+| throughput | 4 samples per core cycle | 4 | 4 | 4 | bench run `test=workload` |
+| latency, FIFO read to port | at most 18 core cycles | 16 (15 for the first half of an entry) | 16 (15) | 16 (15) | `make latency` |
+| setup, every mode and corner | 0 ps or better | +33.3 ps worst (func, SS), TNS 0 | +33.1 ps worst (func, SS), TNS 0 | +33.0 ps worst (func, SS), TNS 0 | sign-off `slack` |
+| hold, every mode and corner | 0 ps or better | +6.5 ps worst (func and shift, FF) | +8.9 ps worst (func and shift, FF) | +7.5 ps worst (func and shift, FF) | sign-off `slack` |
+| lane spread | 50 ps per lane, SS and FF | 3.3 to 7.1 ps | 3.3 to 7.1 ps | 3.1 to 7.3 ps | `make lane-spread` |
+| core_clk tree | insertion 350 ps, skew 80 ps (SS) | 313.9 ps, 72.8 ps | 314.6 ps, 72.8 ps | 319.1 ps, 76.5 ps | `make clock-tree` |
+| starting utilization | 56% | 55.70% | 1.0's start | 1.0's start | `make check-floorplan` |
+| die area | at most 22,063 um2 | 22,062.6 um2 (210.06 x 105.03 um) | the same | the same | sign-off `goals` |
+| size | about 50,000 placed cells | 48,745 before the clock tree, 53,232 routed, `FIR_TAPS` = 6 | 53,287 routed | 54,335 routed | flow log, sign-off `size` |
+| SLVT share | at most 35% of cells | 9.8% | 9.9% | 10.5% | `make slvt-share` |
+| static IR drop | 3% per rail | 0.63% worst rail (estimate) | 0.63% worst rail (estimate) | 0.63% worst rail (estimate) | sign-off `ir` |
+| routing layers | M1 to M7 | signal M2 to M7, grid to M7 | the same | the same | sign-off `routing` |
+| scan | full scan, 8 chains | 10,429 flops, chains of 1,301 to 1,304, shift simulation passes | 10,430 flops, chains of 1,302 to 1,304, passes | 10,483 flops, chains of 1,302 to 1,324, passes | `make scan-shift` |
+| coverage | 90% lines and branches | 99.3% of lines, 98.9% of branches | 99.3% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches | sign-off `coverage` |
+| mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
+| bench time | 40 s for the 12 runs | 18.5 s | 21.7 s (the bus-reset test grew) | 20.8 s | sign-off `bench` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks passed, `lock` run apart | SIGNOFF PASS with `--release`, 30 passed, `lock` apart | SIGNOFF PASS with `--release`, 30 passed, `lock` apart | `make signoff` |
 
 The SRAM figures (timing through the macros, their power and the IR drop)
 rest on the kit's typical-only abstract views and are estimates. Run records
@@ -53,6 +56,79 @@ earlier design of run 06 from an empty build folder and matched it to the last
 digit.
 
 ## Releases
+
+### Release 1.2
+
+Release 1.2 is commit 113fa5f. It is release 1.1 changed by a second patch
+after sign-off, made as a functional ECO on 1.1's routed layout. In 1.1 a
+core_clk stop while the forwarded clocks run let the lane writers overwrite
+FIFO entries that the reader had not read. After the restart the reader saw
+the level modulo 16, so a stop near a multiple of 16 entries went unseen, and
+frames read in the first cycles after the restart left with `ddc_valid` high.
+In 1.2 each lane's write side watches a beat from the core through a two-flop
+synchronizer and raises a stall flag after five equal samples, and the core
+counts the flag's rise as an overflow of that lane. A FIFO error drops every
+frame in the correction path and aborts a busy snapshot capture. A stop of 16
+core cycles or more always ends alignment, with EVENTS[0] and every lane's
+overflow bit, and the stream comes back after a lane reset of all four lanes
+(new markers) or a core reset (count alignment). A shorter stop either does
+the same or goes on with every sample in order, later by the stop.
+
+- The patch is `eco/core_clk_stop.patch`. Make applies it after the 1.1 patch
+  to a copy of 1.1's copy under `build/eco/eco/src/` and builds that in
+  `build/eco/eco/`, so `rtl/`, `tb/` and the 1.1 patch stay as they are and
+  make still builds and signs off 1.0 and 1.1.
+- The bench's `test=core_clk_stop` stops core_clk for 1 to 2,000 core cycles
+  (each multiple of 32 cycles, one pointer range, up to 512 and 2 cycles
+  either side) at eight phases against the forwarded clocks, with matched,
+  spread and skewed lanes, followed by a lane or a core reset, plus stops in
+  the marker search, in count alignment, around a core reset, with resets in
+  the stop, and timed to land on a snapshot's last word: 4,211 cases. On
+  1.1's RTL 2,968 of them fail; on 1.2's none (`make core-clk-stop-case`,
+  in CI). Eleven of them run at the end of `test=fifo`.
+- Registers changed between 1.1 and 1.2: 199, 53 of them new (the beat, its
+  live flag, the registered drop, the stall synchronizers on both sides and
+  each lane's watch), the lane read side's pointers, alignment state and
+  flags, the correction path's valid bits and output register, and the
+  snapshot's capture control. The ECO stage is 1.1's, with what differs per
+  release in `flow/eco_releases.tcl`: it keeps every clock leaf of the lanes'
+  104 capture flops free of new loads, and repairs slew a second time on the
+  first round's extracted wires. Against 1.1 it added 1,532 cells, removed
+  484, resized and moved none, and sign-off counts 3,495 nets routed
+  anew, against goals of at most 2,103 added, none moved and at most 5,998
+  nets. The stage took 3.4 minutes. `make eco-eco-capture-clocks` shows
+  every capture flop, the cells of its clock path and the pins of their nets
+  equal to 1.1's; the wires of 6 of those 24 nets changed near pins
+  (known weaknesses). The 34 hold buffers that the ECO added are all on
+  func-mode hold paths (`make eco-eco-holds`); 1.1's ECO added 385, 324 of
+  them on shift-mode paths alone.
+- The ECO netlist is proved equal to the netlist resynthesized from the
+  patched RTL (`make eco-eco-equivalence-final`), and that netlist to the
+  patched RTL (`make eco-eco-equivalence`), each a full proof.
+- Sign-off configuration: `signoff/tiadc_corrector_eco12.toml`, with the same
+  locked limits, a `[frozen]` table on 1.1's routed DEF (ports, pins, pin
+  order, outline and placement kept; the 484 removed cells listed in
+  `signoff/tiadc_corrector_eco12.removed.toml`), goals from the patch's own
+  count, the two new crossings with their schemes, and the lane resets into
+  the new lane flops listed as `other` with their reason (known weaknesses).
+- Hand-off set: `build/eco/eco/handoff/` (`make eco-eco-handoff`), kept in
+  `views/1.2/`. The abstract and the pin order are byte for byte 1.1's. The
+  new flops change the scan chains' lengths, and chains 0, 2 and 3 now invert a
+  shifted bit (integration notes).
+- Run 13 built all three releases from a clean clone of 113fa5f into an empty
+  build folder with `make -j 4 signoff SIGNOFF_ARGS=--release THREADS=8`
+  (115.2 minutes) and gave `SIGNOFF PASS tiadc_corrector: 29 passed; not
+  applicable: lock, frozen, antenna, levels, faults`, `SIGNOFF PASS
+  tiadc_corrector_eco: 30 passed; not applicable: lock, antenna, levels,
+  faults` and `SIGNOFF PASS tiadc_corrector_eco12: 30 passed; not
+  applicable: lock, antenna, levels, faults`. The clone stood outside the
+  work folder, where the locked limits are not at hand, so `lock` had nothing
+  to compare there; run from the work folder on the same commit it passed for
+  all three configurations. The project's checks passed on all three layouts,
+  and the 1.0 and 1.1 layouts are byte for byte run 12's.
+
+Open in 1.2: the items of releases 1.0 and 1.1 below, and the items marked
+release 1.2 among the known weaknesses.
 
 ### Release 1.1
 
@@ -117,9 +193,10 @@ Open in 1.1: the items of release 1.0 below, and the items marked release
 
 To rebuild a release, check out its commit, point `build/` at an empty folder
 and run `make -j 4 signoff SIGNOFF_ARGS=--release THREADS=8`. At 97ad9c1 that
-builds and signs off 1.0 and then 1.1; `make eco-<target>` runs one target of
-the ECO's build folder (for example `eco-final`, `eco-handoff`,
-`eco-signoff-layout`).
+builds and signs off 1.0 and then 1.1, and at 113fa5f 1.0, 1.1 and 1.2.
+`make eco-<target>` runs one target of 1.1's build folder (for example
+`eco-final`, `eco-handoff`, `eco-signoff-layout`), and `make eco-eco-<target>`
+one of 1.2's.
 
 ### Release 1.0
 
@@ -173,11 +250,12 @@ verification section gives the details.
   interface leaves open; the fourth cycle is a settling margin that a
   zero-delay simulation cannot show. The totals' item counter
   (`tiadc_est_totals.sv:67`) only matters while a store runs, so the mutant is
-  equivalent to the design, but the sign-off proof times out. In release 1.1
-  a third survives: the bus side's settle count after a bus reset
+  equivalent to the design, but the sign-off proof times out. In releases
+  1.1 and 1.2 a third survives: the bus side's settle count after a bus reset
   (`tiadc_ahb_slave.sv:232`) waits two cycles instead of four, which the
   patch made equivalent, because the core side can no longer raise a late
-  acknowledge after the reset (18 of 20 control mutants caught in 1.1). The
+  acknowledge after the reset (18 of 20 control mutants caught in 1.1 and
+  1.2). The
   arguments are in the specification's verification section.
 - Release 1.0 only: if core_clk is stopped during a core access and restarts
   more than two hclk cycles after a bus reset, the first core access after
@@ -193,9 +271,55 @@ verification section gives the details.
   bus-reset monitor checks from inside that nothing of an abandoned access
   happens after the reset. The bench abandons no memory read and no access
   other than one to GAIN_1 with core_clk stopped.
-- Seen in the review of the 1.1 patch with both releases' RTL and not followed
-  up: after core_clk stopped for about 130 hclk cycles while a core write
-  timed out, `ddc_valid` stayed high over wrong frames.
+- Releases 1.0 and 1.1: a core_clk stop while the forwarded clocks run can
+  let overwritten or out-of-step frames leave with `ddc_valid` high (seen in
+  the review of the 1.1 patch; 2,968 of the 4,211 cases of
+  `test=core_clk_stop` fail on 1.1's RTL). Release 1.2 fixes this.
+- Release 1.2: a core_clk stop of fewer than 16 core cycles may go on with
+  no error. Every sample then stays in order, but the FIFO holds the stop's
+  extra entries, so the latency from the lane inputs to `ddc_data` grows by
+  the stop until the next lane or core reset (at most 15 core cycles, inside
+  the FIFO's range).
+- Release 1.2: in the bench's stops during count alignment (a stop that
+  starts before the readers are ready after a core reset), the checker takes
+  the lanes as disturbed only after a restart window, so a `ddc_valid` rise
+  in that window needs no new marker or core reset. Every frame sent with
+  `ddc_valid` high is still compared with the model.
+- Release 1.2: the ECO copies each lane's reset bypass mux from the
+  resynthesized netlist into the new watch flops' data logic, where synthesis
+  merged it into gates that also read the raw lane reset in a redundant term.
+  Sign-off's crossing search follows that term, so the lane resets' crossings
+  into the 36 new lane flops stand in the sign-off configuration as scheme
+  `other`, listed with their reason and not verified by it: with test_mode
+  low the term cannot change the flops' next state (the equivalence proofs
+  hold the netlist to the RTL), and the raw reset changes only together with
+  the asynchronous clear of the synchronizer that the mux passes. A
+  resynthesis that kept the mux apart would remove the term; it was not
+  tried.
+- Release 1.2: the ECO stage stitches its new scan flops into the chains
+  without checking their clock edge against their neighbours' (review finding
+  Q6). In this layout none lies between two falling-edge flops, and the scan
+  shift simulation of every chain passes (`make eco-eco-scan-shift`).
+- Release 1.2: a snapshot capture that the drop aborts keeps its drain of two
+  cycles. A drain of four cycles made `test=estimator` fail and was not
+  followed up.
+- Release 1.2: the ECO copies the fan-in cones of the changed registers from
+  the resynthesized netlist, so logic that feeds both changed and unchanged
+  registers, such as the lanes' FIFO read multiplexers, stands twice: the old
+  copy for 1.1's unchanged registers and a new one in the cones. It is part
+  of the 1,055 cone cells; no limit is at stake.
+- Release 1.2: `make eco-eco-capture-clock-wires` fails. The detailed router
+  moved the wires of 6 of the 24 clock nets of the lanes' capture flops near
+  pins, by short jogs and vias shifted along a pin, to make way for new
+  wires, although the flops, their clock cells and the nets' pins are 1.1's
+  (`make eco-eco-capture-clocks` passes). Marking the nets dont_touch and
+  routing them first in a trial gave the same layout. The lane spread, which
+  these wires feed, moved by at most 0.4 ps per lane and corner (run 13
+  record).
+- Release 1.2: the new lane flops hang on leaves of their lane's tree, some
+  at a leaf's far end, so the latest insertion delay of the lane trees grew
+  (fwd_clk3 98.7 ps at SS against 79.3 ps in 1.1). The lane spread of
+  the capture flops, which are 1.1's, stays within 0.5 ps of 1.1's.
 - Release 1.1: the layout tool's repair counted the net from `hresetn_q`
   towards the bus reset's synchronizer as open to coupling from switching
   neighbours (up to 0.73 of the supply on its estimate). No limit and no
@@ -206,10 +330,12 @@ verification section gives the details.
   default arm), the core address decode's default branch (the bus side never
   sends an unmapped address to the core) and the reset synchronizers' test
   bypass.
-- The bench takes 21 to 26 s for its twelve runs, under the 40 s limit.
-- The core_clk tree has 7 ps of its 80 ps skew budget left: the tree builder
-  leaves the 64 read registers of one snapshot SRAM on a single net, the
-  latest sink of the tree (run 09 record).
+- The bench takes 18 to 26 s for its twelve runs, under the 40 s limit.
+- The core_clk tree has 7 ps of its 80 ps skew budget left in releases 1.0
+  and 1.1, and 3.5 ps in release 1.2, where the latest sink arrives 4.5 ps
+  later than in 1.1 (319.1 ps against 314.6): the tree builder leaves the
+  64 read registers of one snapshot SRAM on a single net, the latest sink of
+  the tree (run 09 record).
 - Hold repair still adds 3,730 buffers, most for the shift mode between the
   short lane and bus trees and the long core_clk tree (run 07 record).
 - The Liberty models leave out exceptions written with `-to` or `-through`,
@@ -239,19 +365,23 @@ self-tests, synthesis and its equivalence with the RTL, placement with its
 integrity checks, the floorplan and scan target check, equivalence of the
 placed netlist with the synthesized one, and the early sign-off of the placed
 design. For release 1.1 it then builds the patched copy, runs the bus-reset
-case on both releases' RTL and the bus-reset monitor with its self-test, and
-the sign-off checks `lock`, `design` and `bench` of the patched sources; their
-coverage and mutants run in `make signoff`. On a clean clone at 8 threads,
-with an empty HOME and the distribution's Python, all 17 steps passed in 15.1
-minutes at commit 59561b7 on an otherwise idle machine (19.3 minutes at
-commit aa437be with a whole sign-off running beside it).
+case on 1.0's and 1.1's RTL and the bus-reset monitor with its self-test. For
+release 1.2 it builds the copy with the second patch, runs the core_clk stop
+case on 1.1's RTL, where it must fail, and on 1.2's, where it must pass, and
+the sign-off checks `lock`, `design` and `bench` of 1.2's sources. To keep CI
+near 20 minutes, the same three checks of 1.1's sources moved from CI to
+`make signoff`, which runs every check of each release; coverage and mutants
+of both patched releases run there too. On a clean clone at 8 threads, with
+an empty HOME and the distribution's Python, all 19 steps passed in 21.0
+minutes at commit 113fa5f with the release build of run 13 running beside it.
 
 `make signoff` rebuilds the routed design and the hand-off views, runs the
 project's target checks (lane spread, clock tree, SLVT share, utilization,
 floorplan, latency, four-state, equivalence of the routed netlist, scan shift
 on the final netlist) and then the whole sign-off, first for release 1.0 and
-then, in `build/eco/`, for the ECO of release 1.1 (86.2 minutes from an empty
-build folder at 8 threads with `make -j 4`, run 12). `make signoff-layout`
+then, in `build/eco/`, for the ECO of release 1.1 and, in `build/eco/eco/`,
+for that of release 1.2 (115.2 minutes from an empty build folder at 8
+threads with `make -j 4`, run 13). `make signoff-layout`
 signs off one build folder's layout alone. Other targets: `make synth`, `make place`, `make final`,
 `make gds`, `make handoff`, `make check-handoff`, `make release-views` (copies
 new hand-off views into `views/`), `make targets`, `make hold-breakdown`,
@@ -261,7 +391,13 @@ new hand-off views into `views/`), `make targets`, `make hold-breakdown`,
 `make eco-sources` (the patched copy), `make eco-<target>` (a target of the
 ECO's build folder), `make bus-reset-case`, `make bus-reset-monitor`,
 `make eco-release-views` (copies the ECO's views and its list of removed
-cells in) and `make eco-cells-picture`.
+cells in), `make eco-cells-picture`, `make eco-holds` (the hold buffers that
+the ECO added, by mode) and `make eco-capture-clocks` with its self-test. For
+release 1.2: `make eco-eco-sources`, `make eco-eco-<target>`,
+`make core-clk-stop-case`, `make eco-eco-release-views`,
+`make eco-eco-holds`, `make eco-eco-capture-clocks`,
+`make eco-eco-capture-clock-wires` (fails: known weaknesses) and
+`make eco-eco-cells-picture`.
 
 The project needs the `signoff` command, which is its sign-off, and the
 synthesis, layout, simulation and equivalence tools named in
@@ -283,6 +419,6 @@ and pytest. Build results go to `build/`.
 | `scripts/` | target checks and the CI driver |
 | `tools/` | everything that names a tool: synthesis script, make recipes, versions |
 | `signoff/` | sign-off configuration and the locked limits |
-| `views/` | released hand-off views: abstract LEF, Liberty models at SS and FF, pin order; `views/1.1/` those of release 1.1 |
-| `eco/` | the release 1.1 patch, applied by make to a copy of the sources |
+| `views/` | released hand-off views: abstract LEF, Liberty models at SS and FF, pin order; `views/1.1/` and `views/1.2/` those of releases 1.1 and 1.2 |
+| `eco/` | the patches of releases 1.1 and 1.2, applied by make in turn to copies of the sources |
 | `runs/` | table of runs and run records |

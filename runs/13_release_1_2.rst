@@ -14,8 +14,8 @@ sign-off, then the copy patched for 1.1, its synthesis, the ECO stage on
 1.0's routed database, its GDS, views, checks and sign-off, and then the same
 for the copy patched again for 1.2, with the ECO stage on 1.1's routed
 database, and the project's checks on all three layouts. The build took
-115.2 minutes in all, about 35 of them in each release's sign-off. Nothing stands in ``signoff/pending`` or
-``tb/pending``.
+115.2 minutes in all, about 35 of them in each release's sign-off. Nothing
+stands in ``signoff/pending`` or ``tb/pending``.
 
 The three verdicts::
 
@@ -96,8 +96,8 @@ RTL 2,968 of them fail. The failures by kind, from its log::
           after the restart were sent
       58  EVENTS E, overflow not shown on every lane
 
-The summary and the first case of each kind, from the CI run of the same
-commit (``make core-clk-stop-case``)::
+The summary and one case of each kind, from the CI run of the same commit
+(``make core-clk-stop-case``)::
 
     1.2 case on 1.1's RTL: 2968 failures, as expected
     core_clk stop FAIL: stop of 32 core cycles, matched +0/8 lanes, at 0.94
@@ -123,10 +123,10 @@ commit (``make core-clk-stop-case``)::
       times
     BENCH FAIL
 
-A stop of 32 core cycles, a whole pointer range, is the case of the
-specification's first paragraph: the reader sees the level unchanged, no
-flag is raised, and 212 frames with samples from overwritten entries leave
-with ``ddc_valid`` high.
+A stop of 32 core cycles is one whole pointer range of 16 entries, the case
+that the level cannot show: the reader sees the level unchanged, no flag is
+raised, and 212 frames with samples from overwritten entries leave with
+``ddc_valid`` high.
 
 On 1.2's RTL all pass::
 
@@ -301,8 +301,8 @@ hclk       93.7, 106.5, 119.6     54.2, 63.1, 71.4
 =========  =====================  =====================
 
 The lane trees' latest figures grew by up to 19.4 ps against 1.1's (fwd_clk3,
-79.3 ps at SS in 1.1), because new lane flops hang at the far ends of leaves; the
-capture flops' own arrivals stayed, as the lane spread shows.
+79.3 ps at SS in 1.1), because new lane flops hang at the far ends of
+leaves; the capture flops' spread moved by at most 0.4 ps.
 
 Not run or not clean
 --------------------

@@ -372,8 +372,10 @@ the sign-off checks `lock`, `design` and `bench` of 1.2's sources. To keep CI
 near 20 minutes, the same three checks of 1.1's sources moved from CI to
 `make signoff`, which runs every check of each release; coverage and mutants
 of both patched releases run there too. On a clean clone at 8 threads, with
-an empty HOME and the distribution's Python, all 19 steps passed in 21.0
-minutes at commit 113fa5f with the release build of run 13 running beside it.
+an empty HOME and the distribution's Python, all 19 steps passed in 18.7
+minutes at commit 92076ed on an otherwise idle machine, and in 21.0 minutes at
+the release commit 113fa5f with the release build of run 13 running beside
+it.
 
 `make signoff` rebuilds the routed design and the hand-off views, runs the
 project's target checks (lane spread, clock tree, SLVT share, utilization,

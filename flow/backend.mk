@@ -151,14 +151,32 @@ hold_corner = $(word 2,$(subst _, ,$(1)))
 .PHONY: hold-breakdown
 
 hold-breakdown: $(HOLD_SESSIONS:%=$(HOLD_DIR)/%.tsv)
-	python3 scripts/hold_breakdown.py $(HOLD_DIR) | tee $(HOLD_DIR)/tables.rst
+	@python3 scripts/hold_breakdown.py $(HOLD_DIR) > $(HOLD_DIR)/tables.rst || { cat $(HOLD_DIR)/tables.rst; exit 1; }
+	@cat $(HOLD_DIR)/tables.rst
 
-$(HOLD_DIR)/%.tsv: $(FINAL_DEF) $(FINAL_SPEF) $(HOLD_SPEF_slow) $(HOLD_SPEF_fast) scripts/hold_breakdown.tcl
+$(HOLD_DIR)/%.tsv: $(FINAL_DEF) $(FINAL_SPEF) $(HOLD_SPEF_slow) $(HOLD_SPEF_fast) $(SDC_FUNC) $(SDC_SHIFT) scripts/hold_breakdown.tcl
 	@mkdir -p $(@D)
 	@$(LAYOUT_ENV) HOLD_MODE=$(call hold_mode,$*) HOLD_CORNER=$(call hold_corner,$*) HOLD_OUT=$@ \
 	  CHECK_DEF=$(FINAL_DEF) CHECK_SPEF=$(HOLD_SPEF_$(call hold_corner,$*)) \
 	  $(PNR) scripts/hold_breakdown.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	@grep -h "^hold buffers removed\|^endpoints missing" $(@D)/$*.log
+
+# Power of the routed design by group and by kind, from the folder of a
+# sign-off run with the power check (signoff run CONFIG --only power). Unless
+# --out says otherwise, sign-off writes it to build/signoff/ under the
+# configuration's name, whatever the build folder. The hold buffers are taken
+# out of the combinational logic, and the script stops when the groups and
+# kinds do not add up to sign-off's figures.
+POWER_DIR ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+POWER_TABLES := $(BUILD)/power_breakdown/tables.rst
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	@mkdir -p $(dir $(POWER_TABLES))
+	@python3 scripts/power_breakdown.py --config $(SIGNOFF_CONFIG) $(POWER_DIR) > $(POWER_TABLES) \
+	  || { cat $(POWER_TABLES); exit 1; }
+	@cat $(POWER_TABLES)
 
 # The target scripts against bad inputs
 # Each must fail with a FAIL line: the placed design has no clock trees, the

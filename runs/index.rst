@@ -26,6 +26,8 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
        --release (d)
 13     release 1.2, ECO on 1.1,    sign-off     +33.0     0         +7.5       0         0      8,474        54,335
        --release (e)
+14     release 1.2 measured: hold  sign-off     +33.0     0         +7.5       0         0      8,474        54,335
+       buffers, power (f)          power (f)
 =====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
@@ -35,13 +37,16 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
     row gives release 1.1's.
 (e) The same build signed off releases 1.0 and 1.1 again, with run 12's
     figures; the row gives release 1.2's.
+(f) Release 1.2's layout rebuilt, its hold buffers taken apart and its power
+    broken down by group; only sign-off's power check ran, and the other
+    figures are run 13's for the same layout.
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_committed_flow.rst``,
 ``05_routed_first_signoff.rst``, ``06_signoff_pass.rst``,
 ``07_hold_repair.rst``, ``08_rebuild_run06.rst``, ``09_closure_record.rst``,
 ``10_clean_rebuild.rst``, ``11_release.rst``, ``12_release_1_1.rst``,
-``13_release_1_2.rst``. Runs 05 to 13 give
+``13_release_1_2.rst``, ``14_measurement_1_2.rst``. Runs 05 to 13 give
 sign-off's figures with extracted parasitics. The DRC column of runs 05, 06 and 08 to 13
 counts judged markers (about
 24,000 more lie in rules that stock blocks break too), and that of run 07

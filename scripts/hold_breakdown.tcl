@@ -38,7 +38,14 @@ foreach name {CHECK_DEF CHECK_SPEF} {
 }
 read_def $::env(CHECK_DEF)
 set ::clock_tree_built 1
-read_sdc constraints/${design}_$mode.sdc
+# The release's own constraints: the flow's environment names the functional
+# ones (SDC) and, in an ECO build, the shift ones (SDC_SHIFT)
+set mode_sdc [dict get [list func $sdc_file \
+  shift [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "constraints/${design}_shift.sdc"}]] $mode]
+if {![file exists $mode_sdc]} {
+  error "no file $mode_sdc (constraints of $mode)"
+}
+read_sdc $mode_sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 read_spef $::env(CHECK_SPEF)
@@ -83,6 +90,25 @@ foreach port $clock_ports {
 }
 puts "clock trees: [dict size $tree_of] registers and macros"
 
+# Macros, by name, to tell their input pins from those of cells
+set macro_insts [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_insts [plain [$inst getName]] 1
+  }
+}
+
+# What a path ends at: port, macro or cell, with its master
+proc end_at {pin} {
+  global macro_insts
+  if {[get_property $pin is_port]} {
+    return {port -}
+  }
+  set cell [get_cells -of_objects $pin]
+  set kind [expr {[dict exists $macro_insts [plain [get_full_name $cell]]] ? "macro" : "cell"}]
+  return [list $kind [get_property $cell ref_name]]
+}
+
 # Tree of a path's start or end: a register's or macro's own, else a port
 proc tree_at {pin} {
   global tree_of
@@ -97,19 +123,24 @@ proc tree_at {pin} {
 }
 
 # Hold buffers
-# Hold repair names its buffers hold<N>. Each must be a one-input buffer.
+# Hold repair names its buffers hold<N>. Each must be a one-input buffer
+# (BUF*) or one of the library's delay cells (HB1xp67 to HB4xp67, HB*).
 set hold_insts {}
+set hold_masters [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      error "[$inst getName] is a [[$inst getMaster] getName], not a buffer"
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] && ![string match HB* $master]} {
+      error "[$inst getName] is a $master, not a buffer or a delay cell"
     }
     lappend hold_insts $inst
+    dict incr hold_masters $master
   }
 }
 if {[llength $hold_insts] == 0} {
   error "no hold buffers in $::env(CHECK_DEF)"
 }
+puts "hold buffers in the layout: [llength $hold_insts] ([join [lmap {master count} [lsort -stride 2 -index 0 $hold_masters] {list $master $count}] {, }])"
 
 # Pins that a hold buffer serves: the first input pins past the chain of
 # buffers and inverters that it stands in
@@ -136,7 +167,7 @@ proc served_pins {net} {
 }
 
 set out [open $out_file w]
-puts $out "# hold_breakdown.tcl: $mode $corner, $::env(CHECK_DEF), $::env(CHECK_SPEF)"
+puts $out "# hold_breakdown.tcl: $mode $corner, $::env(CHECK_DEF), $::env(CHECK_SPEF), $mode_sdc"
 set served_all {}
 foreach inst $hold_insts {
   set pins [served_pins [[$inst getFirstOutput] getNet]]
@@ -145,15 +176,17 @@ foreach inst $hold_insts {
 }
 set served_all [lsort -unique $served_all]
 
-# Worst hold path through a pin: slack, launch tree, capture tree, endpoint
+# Worst hold path through a pin: slack, launch tree, capture tree, endpoint,
+# and what the endpoint is (port, macro or cell) with its master
 proc worst_through {pin} {
   set path [find_timing_paths -path_delay min -through $pin -group_path_count 1 -endpoint_path_count 1]
   if {[llength $path] == 0} {
     return untimed
   }
   set path [lindex $path 0]
+  set end_pin [get_property $path endpoint]
   return [list [format %.2f [get_property $path slack]] [tree_at [get_property $path startpoint]] \
-    [tree_at [get_property $path endpoint]] [get_full_name [get_property $path endpoint]]]
+    [tree_at $end_pin] [get_full_name $end_pin] {*}[end_at $end_pin]]
 }
 
 proc find_pin {name} {
@@ -187,7 +220,7 @@ foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1
   set start_pin [get_property $path startpoint]
   dict set missed [get_full_name $end_pin] 1
   puts $out [join [list endpoint [get_full_name $end_pin] [format %.2f [get_property $path slack]] \
-    [tree_at $start_pin] [tree_at $end_pin] [get_full_name $start_pin]] "\t"]
+    [tree_at $start_pin] [tree_at $end_pin] [get_full_name $start_pin] {*}[end_at $end_pin]] "\t"]
 }
 puts "endpoints missing hold at $mode $corner: [dict size $missed]"
 report_worst_slack -min -digits 2

@@ -74,6 +74,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/relayout.mk
 include tests/tests.mk
 include tests/scan.mk
 include tools/tools.mk
@@ -107,9 +108,11 @@ ci:
 # from the layout of the one before (flow/eco.mk).
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-layout
+.PHONY: layout signoff-layout
 
-signoff-layout: gds handoff targets check-floorplan latency xcheck equivalence equivalence-final $(ECO_LAYOUT_CHECKS)
+layout: gds handoff targets check-floorplan latency xcheck equivalence equivalence-final $(ECO_LAYOUT_CHECKS)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) THREADS=$(THREADS)
+
+signoff-layout: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
 

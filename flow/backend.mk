@@ -6,9 +6,9 @@ FINAL_DEF := $(FINAL_DIR)/$(TOP).def
 FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 FINAL_SPEF := $(FINAL_DIR)/$(TOP).spef
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
-BACKEND_COMMON := $(SDC_FUNC) $(SDC_SHIFT) flow/config.tcl flow/setup.tcl flow/util.tcl
+BACKEND_COMMON := $(SDC_FUNC) $(SDC_SHIFT) flow/config.tcl flow/setup.tcl flow/util.tcl $(LAYOUT_SETTINGS)
 
-.PHONY: cts route final final-picture gds targets lane-spread clock-tree slvt-share utilization backend-selftest
+.PHONY: cts route final final-picture gds targets lane-spread clock-tree slvt-share utilization hold-buffers backend-selftest
 
 cts: $(BACKEND_DIR)/cts.odb
 route: $(BACKEND_DIR)/route.odb
@@ -123,7 +123,10 @@ define run_target
 	  status=$$?; grep -h "^PASS\|^FAIL\|^INFO\|^Error" $(BACKEND_DIR)/$(1).log; exit $$status
 endef
 
-targets: lane-spread clock-tree slvt-share utilization
+# A release laid out anew also bounds its hold buffers (HOLD_BUFFER_LIMIT).
+HOLD_BUFFER_LIMIT ?=
+
+targets: lane-spread clock-tree slvt-share utilization $(if $(HOLD_BUFFER_LIMIT),hold-buffers)
 
 lane-spread: $(FINAL_DEF) $(FINAL_SPEF)
 	$(call run_target,lane_spread)
@@ -136,6 +139,9 @@ slvt-share: $(FINAL_NETLIST)
 
 utilization: $(FINAL_DEF)
 	$(call run_target,utilization)
+
+hold-buffers: $(FINAL_DEF) scripts/hold_buffers.py
+	@python3 scripts/hold_buffers.py $(FINAL_DEF) $(HOLD_BUFFER_LIMIT)
 
 # Hold buffers of the routed design by mode, corner and clock tree
 # Each mode and corner is timed alone, before and after the hold buffers are

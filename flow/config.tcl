@@ -77,3 +77,25 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DLL* DH
 # margin, instead of padding the ends that meet it too; the tool layer sets
 # them.
 set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : {}}]
+
+# Strong LVT buffers and M5 wire values keep the core_clk tree, from the east
+# pin to the snapshot bank at the west edge, under the insertion limit. The
+# skew bound leaves part of the 80 ps for routing. It also holds each lane's
+# tree, whose 26 capture flops take their data straight from the pins, well
+# inside the 50 ps lane spread.
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set tree_skew 40.0
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+# core_clk insertion delay and skew at SS that the routed tree must meet
+set clock_insertion_limit 350.0
+set clock_skew_limit 80.0
+# Cells that hold repair may use beside the buffers
+set hold_delay_cells {}
+
+# Settings of a release laid out anew
+# Such a release changes settings above, in a file of its own that
+# LAYOUT_SETTINGS names.
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}

@@ -63,14 +63,6 @@ foreach inst [$block getInsts] {
 }
 
 # Trees
-# Strong LVT buffers and M5 wire values keep the core_clk tree, from the east
-# pin to the snapshot bank at the west edge, under the insertion limit. The
-# skew bound leaves part of the 80 ps for routing. It also holds each lane's
-# tree, whose 26 capture flops take their data straight from the pins, well
-# inside the 50 ps lane spread.
-set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_root_buffer BUFx24_ASAP7_75t_L
-set tree_skew 40.0
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $tree_skew -no_inverters
@@ -102,7 +94,6 @@ proc leaf_nets {net} {
 # is clocked at the depth of its registers. Hung on the leaf net itself, the
 # macro pin and its wire loaded the leaf, and where the tree builder had left
 # a gate's registers on one net, their clock slew broke the limit.
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
 foreach entry $macro_clocks {
   lassign $entry inst gated_net_name
   set pin [$inst findITerm clk]
@@ -197,7 +188,13 @@ read_mode_constraints $sdc_file $shift_sdc_file
 estimate_parasitics -placement
 report_slacks "after the tree"
 repair_timing -setup -setup_margin $setup_margin
+if {$hold_delay_cells ne ""} {
+  unset_dont_use $hold_delay_cells
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+if {$hold_delay_cells ne ""} {
+  set_dont_use $hold_delay_cells
+}
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_connect

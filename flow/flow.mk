@@ -2,9 +2,13 @@
 
 PNR_DIR := $(BUILD)/pnr
 PLACE_DIR := $(BUILD)/place
-FLOW_COMMON := flow/config.tcl flow/setup.tcl flow/util.tcl
+LAYOUT_SETTINGS ?=
+FLOW_COMMON := flow/config.tcl flow/setup.tcl flow/util.tcl $(LAYOUT_SETTINGS)
 LAYOUT_ENV = THREADS=$(THREADS) BUILD_DIR=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC_FUNC) \
              HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)"
+ifneq ($(LAYOUT_SETTINGS),)
+LAYOUT_ENV += LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
+endif
 PICTURE_STAGE ?= place
 
 .PHONY: floorplan pdn place check-floorplan picture flow-selftest

@@ -68,7 +68,13 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $setup_margin
+if {$hold_delay_cells ne ""} {
+  unset_dont_use $hold_delay_cells
+}
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+if {$hold_delay_cells ne ""} {
+  set_dont_use $hold_delay_cells
+}
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 global_route -end_incremental

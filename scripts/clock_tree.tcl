@@ -21,8 +21,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-set insertion_limit 350.0
-set skew_limit 80.0
+set insertion_limit $clock_insertion_limit
+set skew_limit $clock_skew_limit
 set scene slow
 
 # Late arrival of the rising clock edge at a pin, from the port
@@ -74,9 +74,9 @@ proc result {passed text} {
 }
 result [expr {$unbuffered == 0}] "core_clk tree built: $unbuffered of [llength $sinks] sinks straight on the port net"
 result [expr {$insertion <= $insertion_limit}] \
-  [format "core_clk insertion delay at SS %.1f ps (%s), limit %.0f ps" $insertion $latest_pin $insertion_limit]
+  [format "core_clk insertion delay at SS %.1f ps (%s), limit %.1f ps" $insertion $latest_pin $insertion_limit]
 result [expr {$skew <= $skew_limit}] \
-  [format "core_clk skew at SS %.1f ps over %d sinks (earliest %.1f ps at %s), limit %.0f ps" \
+  [format "core_clk skew at SS %.1f ps over %d sinks (earliest %.1f ps at %s), limit %.1f ps" \
     $skew [llength $sinks] $earliest $earliest_pin $skew_limit]
 
 if {$failures} {

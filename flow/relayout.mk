@@ -1,0 +1,32 @@
+# Releases laid out anew, included by the top Makefile
+#
+# Release 2.0 is release 1.2's design, synthesized, scanned, placed, clocked
+# and routed afresh in a build folder of its own (new/ inside 1.2's), with
+# the 1.0 flow and the settings of flow/settings_2.0.tcl. So make
+# eco-eco-new-<target> runs a target of 2.0's folder. Only the patched
+# sources are shared with 1.2, so its layout can be built beside 1.0's.
+
+NEW_LAYOUT_1.2 := 2.0
+NEW_LAYOUT := $(NEW_LAYOUT_$(RELEASE))
+
+# Synthesis keeps the reset synchronizers' outputs as nets of their own, so
+# that the test bypass multiplexer stays apart and no raw reset port reaches
+# the data logic of a register.
+SYNTH_KEEP_NETS_2.0 := *rst_sync*.rst_n_out *reset_sync.rst_n_out
+
+ifneq ($(NEW_LAYOUT),)
+NEW_DIR := $(BUILD)/new
+NEW_CONFIG_2.0 := signoff/$(TOP)_20.toml
+HOLD_BUFFER_LIMIT_2.0 := 2000
+
+# The ECO's own variables, which the release above passed down, are cleared.
+NEW_MAKE = $(MAKE) --no-print-directory BUILD=$(NEW_DIR) THREADS=$(THREADS) RELEASE=$(NEW_LAYOUT) SOURCE_ROOT=$(SOURCE_ROOT) \
+  RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \
+  SIGNOFF_CONFIG=$(NEW_CONFIG_$(NEW_LAYOUT)) RELEASE_DIR=views/$(NEW_LAYOUT) \
+  LAYOUT_SETTINGS=flow/settings_$(NEW_LAYOUT).tcl SYNTH_KEEP_NETS="$(SYNTH_KEEP_NETS_$(NEW_LAYOUT))" \
+  ECO_START= ECO_START_CHAINS= FLOORPLAN_START=$(NEW_DIR)/pnr/place_scan \
+  FLOORPLAN_CHECK_DEF=$(NEW_DIR)/place/$(TOP)_placed.def HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT_$(NEW_LAYOUT))
+
+new-%:
+	+$(NEW_MAKE) $*
+endif

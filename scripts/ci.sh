@@ -32,13 +32,17 @@ run_step latency-selftest make latency-selftest
 run_step xcheck make xcheck
 run_step xcheck-selftest make xcheck-selftest
 
-# Flow through placement
-run_step synthesis make synth THREADS=$threads
-run_step equivalence-synth make equivalence THREADS=$threads
-run_step place make place THREADS=$threads
-run_step floorplan-targets make check-floorplan THREADS=$threads
-run_step equivalence-place make equivalence-place THREADS=$threads
-run_step signoff-early make early-place THREADS=$threads
+# Release 2.0's flow through placement, on the twice patched sources. Release
+# 1.0's placement and its early sign-off moved to make signoff, which builds
+# every release.
+run_step eco12-sources make eco-eco-sources
+run_step synthesis make eco-eco-new-synth THREADS=$threads
+run_step equivalence-synth make eco-eco-new-equivalence THREADS=$threads
+run_step place make eco-eco-new-place THREADS=$threads
+run_step floorplan-targets make eco-eco-new-check-floorplan THREADS=$threads
+run_step equivalence-place make eco-eco-new-equivalence-place THREADS=$threads
+run_step signoff-early make eco-eco-new-early-place THREADS=$threads
+run_step signoff-20-sources make eco-eco-new-signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench THREADS=$threads
 
 # Release 1.1: the patched sources, and the bus-reset case on 1.0's and
 # 1.1's RTL with its monitor. The sign-off checks of 1.1's sources moved to
@@ -48,11 +52,9 @@ run_step bus-reset-case make bus-reset-case
 run_step bus-reset-monitor make bus-reset-monitor
 run_step bus-reset-monitor-selftest make bus-reset-monitor-selftest
 
-# Release 1.2: the twice patched sources, the core_clk stop case on 1.1's and
-# 1.2's RTL, and the sign-off checks of 1.2's sources
-run_step eco12-sources make eco-eco-sources
+# Release 1.2: the core_clk stop case on 1.1's and 1.2's RTL. The sign-off
+# checks of 1.2's sources moved to make signoff.
 run_step core-clk-stop-case make core-clk-stop-case
-run_step signoff-eco12-sources make eco-signoff-eco-ci THREADS=$threads
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

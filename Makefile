@@ -110,7 +110,7 @@ SIGNOFF_ARGS ?=
 
 .PHONY: layout signoff-layout
 
-layout: gds handoff targets check-floorplan latency xcheck equivalence equivalence-final $(ECO_LAYOUT_CHECKS)
+layout: gds handoff targets check-floorplan latency xcheck equivalence equivalence-final $(ECO_LAYOUT_CHECKS) $(NEW_LAYOUT_CHECKS)
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) THREADS=$(THREADS)
 
 signoff-layout: layout

@@ -30,3 +30,19 @@ NEW_MAKE = $(MAKE) --no-print-directory BUILD=$(NEW_DIR) THREADS=$(THREADS) RELE
 new-%:
 	+$(NEW_MAKE) $*
 endif
+
+# The chip top sees no change: the abstract and the pin order of a release
+# laid out anew equal those of the release whose design it takes.
+ABSTRACT_REFERENCE_2.0 := views/1.2
+ABSTRACT_REFERENCE := $(ABSTRACT_REFERENCE_$(RELEASE))
+
+ifneq ($(ABSTRACT_REFERENCE),)
+NEW_LAYOUT_CHECKS := abstract-equal
+
+.PHONY: abstract-equal
+
+abstract-equal: $(HANDOFF_LEF) $(HANDOFF_PINS)
+	@cmp $(HANDOFF_LEF) $(ABSTRACT_REFERENCE)/$(TOP).lef && cmp $(HANDOFF_PINS) $(ABSTRACT_REFERENCE)/$(TOP)_pins.txt \
+	  || { echo "abstract of $(RELEASE) differs from $(ABSTRACT_REFERENCE)"; exit 1; }
+	@echo "abstract and pin order of $(RELEASE) equal $(ABSTRACT_REFERENCE)"
+endif

@@ -54,18 +54,6 @@ read_sdc -read_dir /opt/signoff $sdc
 # An always-open clock gate would be removed as a buffer without this.
 set_dont_touch [get_cells *u_icg]
 
-# Nets kept whole, by the make variable SYNTH_KEEP_NETS
-if {[info exists ::env(KEEP_NETS)]} {
-  foreach pattern $::env(KEEP_NETS) {
-    set nets [get_nets $pattern]
-    if {[llength $nets] == 0} {
-      error "no net matches $pattern"
-    }
-    set_dont_touch $nets
-    puts "kept nets: $pattern, [llength $nets]"
-  }
-}
-
 # Synthesis
 # High effort takes about a minute more and cut the estimated miss of the
 # first netlist from 155 ps to 55 ps.

@@ -298,10 +298,26 @@ proc stitch_scan_chains {block report_file} {
     }
     set order {}
     set roots {}
+    set last_segment [lindex $segments end]
     foreach segment $segments {
-      lappend roots [lindex $segment 0]
-      foreach flop [lindex $segment 1] {
-        lappend order [list [lindex $segment 0] $flop]
+      lassign $segment root flops falling
+      lappend roots $root
+
+      # A tree's part that a lockup latch follows never ends on the first
+      # stage of a synchronizer either, which would then feed the latch too
+      if {$segment ne $last_segment && [string match {*sync_stage1*} [[lindex $flops end] getName]]} {
+        for {set index [expr {[llength $flops] - 1}]} {$index >= $falling} {incr index -1} {
+          if {![string match {*sync_stage1*} [[lindex $flops $index] getName]]} {
+            break
+          }
+        }
+        if {$index < $falling} {
+          error "scan chain $chain: the $root part can only end on a synchronizer's first stage"
+        }
+        set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+      }
+      foreach flop $flops {
+        lappend order [list $root $flop]
       }
     }
 

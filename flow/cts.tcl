@@ -3,7 +3,7 @@
 source flow/setup.tcl
 source flow/util.tcl
 set backend_dir $build_dir/backend
-set shift_sdc_file constraints/${design}_shift.sdc
+set shift_sdc_file [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "constraints/${design}_shift.sdc"}]
 read_db $pnr_dir/place.odb
 set_mode func
 read_sdc $sdc_file

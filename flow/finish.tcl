@@ -5,7 +5,7 @@ source flow/util.tcl
 set backend_dir $build_dir/backend
 set report_dir $backend_dir/reports
 set final_dir $build_dir/final
-set shift_sdc_file constraints/${design}_shift.sdc
+set shift_sdc_file [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "constraints/${design}_shift.sdc"}]
 file mkdir $report_dir $final_dir
 read_db $backend_dir/route.odb
 set ::clock_tree_built 1

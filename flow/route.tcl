@@ -4,7 +4,7 @@ source flow/setup.tcl
 source flow/util.tcl
 set backend_dir $build_dir/backend
 set report_dir $backend_dir/reports
-set shift_sdc_file constraints/${design}_shift.sdc
+set shift_sdc_file [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "constraints/${design}_shift.sdc"}]
 file mkdir $report_dir
 read_db $backend_dir/cts.odb
 set ::clock_tree_built 1

@@ -9,11 +9,6 @@
 NEW_LAYOUT_1.2 := 2.0
 NEW_LAYOUT := $(NEW_LAYOUT_$(RELEASE))
 
-# Synthesis keeps the reset synchronizers' outputs as nets of their own, so
-# that the test bypass multiplexer stays apart and no raw reset port reaches
-# the data logic of a register.
-SYNTH_KEEP_NETS_2.0 := *rst_sync*.rst_n_out *reset_sync.rst_n_out
-
 ifneq ($(NEW_LAYOUT),)
 NEW_DIR := $(BUILD)/new
 NEW_CONFIG_2.0 := signoff/$(TOP)_20.toml
@@ -23,7 +18,7 @@ HOLD_BUFFER_LIMIT_2.0 := 2000
 NEW_MAKE = $(MAKE) --no-print-directory BUILD=$(NEW_DIR) THREADS=$(THREADS) RELEASE=$(NEW_LAYOUT) SOURCE_ROOT=$(SOURCE_ROOT) \
   RTL_FILES="$(RTL_FILES)" SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) CONSTRAINTS_DIR=$(CONSTRAINTS_DIR) \
   SIGNOFF_CONFIG=$(NEW_CONFIG_$(NEW_LAYOUT)) RELEASE_DIR=views/$(NEW_LAYOUT) \
-  LAYOUT_SETTINGS=flow/settings_$(NEW_LAYOUT).tcl SYNTH_KEEP_NETS="$(SYNTH_KEEP_NETS_$(NEW_LAYOUT))" \
+  LAYOUT_SETTINGS=flow/settings_$(NEW_LAYOUT).tcl \
   ECO_START= ECO_START_CHAINS= FLOORPLAN_START=$(NEW_DIR)/pnr/place_scan \
   FLOORPLAN_CHECK_DEF=$(NEW_DIR)/place/$(TOP)_placed.def HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT_$(NEW_LAYOUT))
 

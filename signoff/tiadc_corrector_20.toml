@@ -87,6 +87,25 @@ from = ["core_rst_n"]
 to = ["u_ahb.u_core_rst_seen.sync_stage1_q*"]
 reason = "the bus side follows the raw core reset through a two-flop synchronizer to answer ERROR while the core is in reset"
 
+# Synthesis maps each lane's reset bypass mux (test_mode ? rst_in : s, with s
+# the lane reset synchronizer's second stage) into an OA222 that also reads
+# the raw lane reset in a redundant term: the active-high reset
+# (!test_mode | !rst_in) & (test_mode | !s) & (!rst_in | !s), which with
+# test_mode low is !s & (!rst_in | !s) = !s. The structural search follows
+# that term into every register behind the synchronizer. With test_mode low
+# their next state does not depend on rst_in: the equivalence proofs hold the
+# netlist to the RTL, where the mux passes s alone. And rst_in falls only
+# together with the asynchronous clear of s and rises while s is still low,
+# which holds the reset asserted whatever rst_in does. Release 1.2's ECO
+# copied the same mux into its watch flops alone; a fresh synthesis puts it
+# before the whole lane.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
+to = ["u_lane*.storage_q*", "u_lane*.wr_ptr_q*", "u_lane*.wr_ptr_gray_q*", "u_lane*.next_count_q*", "u_lane*.marker_seen_q", "u_lane*.beat_last_q", "u_lane*.quiet_q*", "u_lane*.stall_q", "u_lane*.watching_q", "u_lane*.u_beat_sync.sync_stage*"]
+reason = "the raw lane reset reaches the lane's registers only through a redundant term of the synthesized reset bypass mux; with test_mode low their next state does not depend on it (equivalence proofs against the RTL), and it changes only with the asynchronous clear of the synchronizer that the mux passes"
+
 [[crossing]]
 scheme = "reset"
 modes = ["func"]

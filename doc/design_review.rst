@@ -320,3 +320,85 @@ once while it was under review (Q3). Rows Q1 to Q6 give what it found.
 The review found no false flag in normal operation, no dropped frame that
 the specification keeps, and no fault in the stops with lane or core resets
 that the bench covers.
+
+Review of the release 2.0 layout
+--------------------------------
+
+Release 2.0's measurement (run 14), its flow settings, the constraints and
+the first 2.0 layout were reviewed apart from their writing. The review
+compared the lane and bus trees of 1.0, 1.2 and 2.0 cell by cell, ran
+sign-off's crossings, frozen, slack and power checks on the first layout,
+timed the delay cells' ends under sign-off's extraction, and rebuilt 1.0, 1.1
+and 1.2 with the new scripts. Rows V1 to V7 give what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - With the reset synchronizers' outputs kept as nets in synthesis, each
+       lane's bypass mux became an OA222 ahead of the kept net, with a
+       redundant term of the raw lane reset, so the raw reset reached all 270
+       registers of each lane. Sign-off's crossings failed on the first
+       layout (12 of 14 items).
+     - fault
+     - The kept nets are gone. No synthesis setting that was tried keeps the
+       term out, so 1.2's func-mode entry for the lane resets returns with
+       every lane register behind the synchronizer, listed as a missed
+       target in ``signoff/pending``.
+     - sign-off ``crossings`` on the 2.0 layout (run 15)
+   * - V2
+     - The chains of lanes 0 and 1 left the lane's tree on the first stage of
+       the beat synchronizer, which then also fed the lockup latch. Sign-off's
+       crossings failed on it.
+     - fault
+     - Stitching ends no tree's part of a chain on a synchronizer's first
+       stage. 1.0's chains had no such end and stay as they were.
+     - sign-off ``crossings``; 1.0's routed DEF byte for byte as before
+   * - V3
+     - The clock tree, routing and final stages read 1.0's shift-mode
+       constraints for every release, while 2.0's come from the patched
+       sources. The two files are equal today.
+     - risk
+     - A release laid out anew passes its own shift constraints to the
+       stages.
+     - ``flow/flow.mk``
+   * - V4
+     - The first 2.0 layout met the 70 ps core_clk skew target with 1.5 ps to
+       spare, and the settings' comment quoted 71 ps from the tree stage. The
+       shorter SLVT lane trees moved data minus clock at the capture flops by
+       10 to 17 ps, and lane setup at SS from about 190 to 175 ps.
+     - note
+     - The comment gives the routed figures. The second layout has 63.6 ps of
+       skew, and the lane spread stays under 9 ps.
+     - ``make eco-eco-new-clock-tree``, ``make eco-eco-new-lane-spread``
+   * - V5
+     - ``[frozen]`` holds the abstract, while the clock latencies that the
+       top sees change (core_clk latest 319 to 265 ps, hclk mean 106.5 to
+       92.2 ps at SS). Its start file is 1.2's routed DEF, a build result.
+     - note
+     - The integration notes give 2.0's insertion delays, and the top must
+       take 2.0's timing views. ``make signoff`` builds 1.2 before it signs
+       off 2.0.
+     - integration notes, "Release 2.0"
+   * - V6
+     - The delay cells that hold repair may now use are about 2.7 times as
+       sensitive to load as BUFx2, and the hold margins of run 07 were set
+       with buffers. At the ends that they serve, sign-off's extraction gave
+       up to 5.4 ps less hold slack than the flow's (median 1.3 ps).
+     - risk
+     - Not changed: the 10 ps margin on the global routes covers the
+       difference, and sign-off's hold passes at FF.
+     - sign-off ``slack``
+   * - V7
+     - ``scripts/lane_spread.tcl`` follows only buffers from a lane pin to its
+       capture flops, and the ECO stage never frees the delay cells, so an
+       ECO on 2.0 would add buffers beside them.
+     - note
+     - Not changed. No delay cell stands on a lane input in 2.0.
+     - ``make eco-eco-new-lane-spread``

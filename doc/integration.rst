@@ -351,6 +351,52 @@ fwd_clk3    299          60.4, 73.5, 98.7                 36.0, 44.8, 63.4
 hclk        255          93.7, 106.5, 119.6               54.2, 63.1, 71.4
 ==========  ===========  ===============================  ===============================
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.2's design laid out anew: synthesized, scanned,
+placed, clocked and routed again in ``build/eco/eco/new/`` with the same
+outline and pins. Its hand-off set is built there by ``make
+eco-eco-new-handoff`` and kept in ``views/2.0/``; ``make
+eco-eco-new-release-views`` copies it in. The abstract LEF and the pin order
+are byte for byte those of release 1.2 (``make eco-eco-new-abstract-equal``,
+part of the layout's checks). The block's behaviour, the port budgets and the
+exceptions that the top must repeat are 1.2's.
+
+The models and the hand-off SDCs change with the new clock trees, whose
+buffers are SLVT. Every tree is shorter, so the top must balance core_clk
+against the down-converter with the new mean. Insertion delays of release 2.0
+(``make eco-eco-new-handoff`` in the development build of run 15):
+
+==========  ===========  ===============================  ===============================
+Clock       Clock pins   SS: earliest, mean, latest (ps)  FF: earliest, mean, latest (ps)
+==========  ===========  ===============================  ===============================
+core_clk    9,067        172.3, 195.0, 265.2              109.6, 129.1, 160.9
+fwd_clk0    299          52.5, 61.7, 68.5                 34.3, 40.6, 45.2
+fwd_clk1    299          51.7, 61.6, 68.5                 33.3, 40.5, 45.1
+fwd_clk2    299          51.1, 62.2, 69.0                 32.1, 40.9, 45.5
+fwd_clk3    299          52.5, 61.9, 68.9                 34.1, 40.5, 45.3
+hclk        255          81.3, 92.2, 100.5                49.9, 57.5, 63.3
+==========  ===========  ===============================  ===============================
+
+In scan shift the mean arrival over all trees is 178.0 ps at SS and 117.7 ps
+at FF. The scan chains are stitched afresh under 1.0's rules, so their
+lengths and inversions differ from 1.2's and the test patterns must follow
+the release (``make eco-eco-new-scan-shift``):
+
+=====  =====  ==============
+Chain  Flops  Shifted bit
+=====  =====  ==============
+0      1,311  inverted
+1      1,311  inverted
+2      1,311  inverted
+3      1,311  inverted
+4      1,311  inverted
+5      1,311  inverted
+6      1,311  inverted
+7      1,306  as shifted in
+=====  =====  ==============
+
 The checks of ``make handoff`` (and ``make check-handoff``) are:
 
 * The views agree with each other and with the die: pins and directions of

@@ -22,18 +22,18 @@ buffers are those that the stage's repair inserted; insertion and skew are
 placement, which reads about 35 ps more insertion and 4 ps more skew than
 the routed 1.0 tree (313.9 and 72.8 ps).
 
-===================================================  ============  ==============  =========  ==============
-Candidate                                            Hold buffers  core_clk (SS)   Setup SS   Kept
-                                                     at the tree   insertion,      after
-                                                                   skew (ps)       repair (ps)
-===================================================  ============  ==============  =========  ==============
-1.0's flow (its own build, 8 threads)                3,476         351.2, 76.4     +32.5      --
-delay cells HB1 to HB4 (RVT) free for hold repair    1,434         351.2, 76.4     +32.5      yes
-the same, SRAM clocks one level up (at their gate)   1,568         --              +25.5      no
-delay cells and SLVT clock buffers                   1,487         302.9, 71.0     +29.9      yes
-delay cells and six buffers ahead of the hclk tree   1,406         --              +31.1      no
-SLVT buffers with ``-balance_levels``                1,487         302.9, 71.0     +29.9      no effect
-===================================================  ============  ==============  =========  ==============
+===================================================  ============  ==============  ============  =========
+Candidate                                            Hold cells    core_clk (SS)   Setup SS      Kept
+                                                     at the tree   insertion,      after repair
+                                                                   skew (ps)       (ps)
+===================================================  ============  ==============  ============  =========
+1.0's flow (its own build, 8 threads)                3,476         351.2, 76.4     +32.5         --
+delay cells HB1 to HB4 (RVT) free for hold repair    1,434         351.2, 76.4     +32.5         yes
+the same, SRAM clocks one level up (at their gate)   1,568         --              +25.5         no
+delay cells and SLVT clock buffers                   1,487         302.9, 71.0     +29.9         yes
+delay cells and six buffers ahead of the hclk tree   1,406         --              +31.1         no
+SLVT buffers with ``-balance_levels``                1,487         302.9, 71.0     +29.9         no effect
+===================================================  ============  ==============  ============  =========
 
 The delay cells cut the tree stage's hold cells by 59%. Hung one level
 higher, at the output of their clock gate, the SRAMs gained input hold but
@@ -61,16 +61,17 @@ netlist:
 Attempt                                   Lane synchronizer's mux                    Estimated miss
 ========================================  =========================================  ==================
 1.0's script                              OA222 with the term (!rst_in | !s)         33 ps
-output nets kept (``set_dont_touch``)     OA222 with the term, ahead of the kept     33 ps
+output nets kept whole                    OA222 with the term, ahead of the kept     33 ps
                                           net
-the same, no late forms                   OA222 with the term                        64 ps
+the same, no late-signal restructuring    OA222 with the term                        64 ps
 the same, no 222 cells                    AO21 with the term rst_in & s (lane 0)     48 ps
 the same, synchronizer instances kept     OA222 with the term; the four              33 ps
                                           ``u_lane_rst_syncN`` muxes clean
 instances kept and no 222 cells           AO21 with the term rst_in & s, all lanes   59 ps
 ========================================  =========================================  ==================
 
-No attempt keeps the term out. With the output nets kept, the term reached
+No attempt keeps the term out (the synthesis settings tried are named in
+``tools/README.rst``). With the output nets kept, the term reached
 every register behind the synchronizer, 270 a lane, where the 1.2 ECO had
 copied it into the 36 watch flops alone. The first 2.0 layout was built with
 the kept nets and failed sign-off's crossings on it. 2.0 synthesizes as 1.0

@@ -13,6 +13,20 @@ tiadc_corrector,setup_slack_ns,0.033328
 tiadc_corrector,synth_cells,46212
 tiadc_corrector,timed_endpoints,42778
 tiadc_corrector,wire_length_um,324106
+tiadc_corrector_20,bench_samples_per_cycle,4
+tiadc_corrector_20,cell_area_um2,8215.84
+tiadc_corrector_20,core_area_um2,21164.5
+tiadc_corrector_20,die_area_um2,22062.6
+tiadc_corrector_20,excepted_endpoints,716
+tiadc_corrector_20,exceptions,34
+tiadc_corrector_20,hold_slack_ns,0.003786
+tiadc_corrector_20,max_delays_ns,2.4414
+tiadc_corrector_20,period_ns,0.8138
+tiadc_corrector_20,power_mw,89.4307
+tiadc_corrector_20,setup_slack_ns,0.029107
+tiadc_corrector_20,synth_cells,46274
+tiadc_corrector_20,timed_endpoints,43000
+tiadc_corrector_20,wire_length_um,320973
 tiadc_corrector_eco,bench_samples_per_cycle,4
 tiadc_corrector_eco,cell_area_um2,8352.11
 tiadc_corrector_eco,core_area_um2,21164.5

@@ -28,6 +28,8 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
        --release (e)
 14     release 1.2 measured: hold  sign-off     +33.0     0         +7.5       0         0      8,474        54,335
        buffers, power (f)          power (f)
+15     release 2.0, new layout of  sign-off     +29.1     0         +3.8       0         0      8,216        51,745
+       1.2's design, --release (g)
 =====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
@@ -40,13 +42,16 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
 (f) Release 1.2's layout rebuilt, its hold buffers taken apart and its power
     broken down by group; only sign-off's power check ran, and the other
     figures are run 13's for the same layout.
+(g) The same build signed off releases 1.0, 1.1 and 1.2 again, with run 13's
+    figures; the row gives release 2.0's.
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_committed_flow.rst``,
 ``05_routed_first_signoff.rst``, ``06_signoff_pass.rst``,
 ``07_hold_repair.rst``, ``08_rebuild_run06.rst``, ``09_closure_record.rst``,
 ``10_clean_rebuild.rst``, ``11_release.rst``, ``12_release_1_1.rst``,
-``13_release_1_2.rst``, ``14_measurement_1_2.rst``. Runs 05 to 13 give
+``13_release_1_2.rst``, ``14_measurement_1_2.rst``,
+``15_release_2_0.rst``. Runs 05 to 13 and 15 give
 sign-off's figures with extracted parasitics. The DRC column of runs 05, 06 and 08 to 13
 counts judged markers (about
 24,000 more lie in rules that stock blocks break too), and that of run 07
@@ -56,4 +61,6 @@ release 1.1's layout (``tiadc_corrector_eco``), recorded before run 12 on the
 same ECO layout, and those of release 1.2's layout (``tiadc_corrector_eco12``),
 recorded before run 13 by a development sign-off of the same ECO layout, which
 failed only on crossings that the configuration did not yet list (the core's
-live flag and the lane resets' redundant term, both listed since).
+live flag and the lane resets' redundant term, both listed since), and those
+of release 2.0's layout (``tiadc_corrector_20``), recorded before run 15 by a
+whole development sign-off of the same layout.

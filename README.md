@@ -10,44 +10,54 @@ estimator measures the remaining mismatch from snapshots held in eight SRAMs
 and steps the corrections. An AHB-Lite slave on a 300 MHz clock holds the
 settings.
 
-![Routed layout, release 1.2 (run 13)](doc/layout_final.png)
+![Routed layout, release 2.0 (run 15)](doc/layout_final.png)
 
-Release 1.2 (commit 113fa5f) is release 1.1 with a second fix made as a
-functional ECO on the routed 1.1 layout: each lane's write side watches
-core_clk, so a core_clk stop while the lanes run ends alignment instead of
-sending overwritten or out-of-step frames. Release 1.1 (commit 97ad9c1) is
-release 1.0 (commit d75eda3) with the first: a bus reset also resets the core
-side of the bus handshakes, so core_clk may stop and restart at any time
-around it. Run 13 built all three releases from a clean clone into an empty
-build folder with one `make signoff SIGNOFF_ARGS=--release`, and each gives
-SIGNOFF PASS under the release bars at both corners in both modes. The
-project's own target checks pass on all three layouts.
+Release 2.0 (commit 1856998) is release 1.2's design on a new layout behind
+the same outline, pins and pin order: synthesized, scanned, placed, clocked
+and routed afresh, with SLVT clock buffers and the platform's delay cells free
+for hold repair. It holds 1,770 hold cells where 1.2 holds 3,581, and its
+core_clk tree is 54 ps shorter with 13 ps less skew. Release 1.2 (commit
+113fa5f) is release 1.1 with a second fix made as a functional ECO on the
+routed 1.1 layout: each lane's write side watches core_clk, so a core_clk stop
+while the lanes run ends alignment instead of sending overwritten or
+out-of-step frames. Release 1.1 (commit 97ad9c1) is release 1.0 (commit
+d75eda3) with the first: a bus reset also resets the core side of the bus
+handshakes, so core_clk may stop and restart at any time around it. Run 15
+built all four releases from a clean clone into an empty build folder with one
+`make signoff SIGNOFF_ARGS=--release`, and each gives SIGNOFF PASS under the
+release bars at both corners in both modes. The project's own target checks
+pass on all four layouts.
 
 ## Targets
 
-Each figure comes from run 13, the release build of commit 113fa5f, which
-built the layouts of releases 1.0 and 1.1 byte for byte as run 12 did and
-then the ECO of release 1.2.
+Each figure comes from run 15, the release build of commit 1856998, which
+built the layouts of releases 1.0, 1.1 and 1.2 byte for byte as run 13 did
+and then release 2.0's new layout. The last four rows are release 2.0's own
+targets, set against 1.2's figures.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Made by |
-|---|---|---|---|---|---|
-| throughput | 4 samples per core cycle | 4 | 4 | 4 | bench run `test=workload` |
-| latency, FIFO read to port | at most 18 core cycles | 16 (15 for the first half of an entry) | 16 (15) | 16 (15) | `make latency` |
-| setup, every mode and corner | 0 ps or better | +33.3 ps worst (func, SS), TNS 0 | +33.1 ps worst (func, SS), TNS 0 | +33.0 ps worst (func, SS), TNS 0 | sign-off `slack` |
-| hold, every mode and corner | 0 ps or better | +6.5 ps worst (func and shift, FF) | +8.9 ps worst (func and shift, FF) | +7.5 ps worst (func and shift, FF) | sign-off `slack` |
-| lane spread | 50 ps per lane, SS and FF | 3.3 to 7.1 ps | 3.3 to 7.1 ps | 3.1 to 7.3 ps | `make lane-spread` |
-| core_clk tree | insertion 350 ps, skew 80 ps (SS) | 313.9 ps, 72.8 ps | 314.6 ps, 72.8 ps | 319.1 ps, 76.5 ps | `make clock-tree` |
-| starting utilization | 56% | 55.70% | 1.0's start | 1.0's start | `make check-floorplan` |
-| die area | at most 22,063 um2 | 22,062.6 um2 (210.06 x 105.03 um) | the same | the same | sign-off `goals` |
-| size | about 50,000 placed cells | 48,745 before the clock tree, 53,232 routed, `FIR_TAPS` = 6 | 53,287 routed | 54,335 routed | flow log, sign-off `size` |
-| SLVT share | at most 35% of cells | 9.8% | 9.9% | 10.5% | `make slvt-share` |
-| static IR drop | 3% per rail | 0.63% worst rail (estimate) | 0.63% worst rail (estimate) | 0.63% worst rail (estimate) | sign-off `ir` |
-| routing layers | M1 to M7 | signal M2 to M7, grid to M7 | the same | the same | sign-off `routing` |
-| scan | full scan, 8 chains | 10,429 flops, chains of 1,301 to 1,304, shift simulation passes | 10,430 flops, chains of 1,302 to 1,304, passes | 10,483 flops, chains of 1,302 to 1,324, passes | `make scan-shift` |
-| coverage | 90% lines and branches | 99.3% of lines, 98.9% of branches | 99.3% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches | sign-off `coverage` |
-| mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
-| bench time | 40 s for the 12 runs | 18.5 s | 21.7 s (the bus-reset test grew) | 20.8 s | sign-off `bench` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks passed, `lock` run apart | SIGNOFF PASS with `--release`, 30 passed, `lock` apart | SIGNOFF PASS with `--release`, 30 passed, `lock` apart | `make signoff` |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Made by |
+|---|---|---|---|---|---|---|
+| throughput | 4 samples per core cycle | 4 | 4 | 4 | 4 | bench run `test=workload` |
+| latency, FIFO read to port | at most 18 core cycles | 16 (15 for the first half of an entry) | 16 (15) | 16 (15) | 16 (15) | `make latency` |
+| setup, every mode and corner | 0 ps or better | +33.3 ps worst (func, SS), TNS 0 | +33.1 ps worst (func, SS), TNS 0 | +33.0 ps worst (func, SS), TNS 0 | +29.1 ps worst (func, SS), TNS 0 | sign-off `slack` |
+| hold, every mode and corner | 0 ps or better | +6.5 ps worst (func and shift, FF) | +8.9 ps worst (func and shift, FF) | +7.5 ps worst (func and shift, FF) | +3.8 ps worst (func and shift, FF) | sign-off `slack` |
+| lane spread | 50 ps per lane, SS and FF | 3.3 to 7.1 ps | 3.3 to 7.1 ps | 3.1 to 7.3 ps | 4.5 to 8.2 ps | `make lane-spread` |
+| core_clk tree | insertion 350 ps, skew 80 ps (SS) | 313.9 ps, 72.8 ps | 314.6 ps, 72.8 ps | 319.1 ps, 76.5 ps | 265.2 ps, 63.6 ps | `make clock-tree` |
+| starting utilization | 56% | 55.70% | 1.0's start | 1.0's start | 55.93% | `make check-floorplan` |
+| die area | at most 22,063 um2 | 22,062.6 um2 (210.06 x 105.03 um) | the same | the same | the same | sign-off `goals` |
+| size | about 50,000 placed cells | 48,745 before the clock tree, 53,232 routed, `FIR_TAPS` = 6 | 53,287 routed | 54,335 routed | 51,745 routed | flow log, sign-off `size` |
+| SLVT share | at most 35% of cells | 9.8% | 9.9% | 10.5% | 9.3% | `make slvt-share` |
+| static IR drop | 3% per rail | 0.63% worst rail (estimate) | 0.63% worst rail (estimate) | 0.63% worst rail (estimate) | 0.81% worst rail (estimate) | sign-off `ir` |
+| routing layers | M1 to M7 | signal M2 to M7, grid to M7 | the same | the same | the same | sign-off `routing` |
+| scan | full scan, 8 chains | 10,429 flops, chains of 1,301 to 1,304, shift simulation passes | 10,430 flops, chains of 1,302 to 1,304, passes | 10,483 flops, chains of 1,302 to 1,324, passes | 10,483 flops, chains of 1,306 to 1,311, passes | `make scan-shift` |
+| coverage | 90% lines and branches | 99.3% of lines, 98.9% of branches | 99.3% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches | sign-off `coverage` |
+| mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
+| bench time | 40 s for the 12 runs | 19.8 s | 22.1 s (the bus-reset test grew) | 20.2 s | 22.8 s | sign-off `bench` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks passed, `lock` among them | SIGNOFF PASS with `--release`, 31 passed | SIGNOFF PASS with `--release`, 31 passed | SIGNOFF PASS with `--release`, 31 passed | `make signoff` |
+| hold cells | 2.0: at most 2,000 | 3,730 | 3,569 | 3,581 | 1,770 | `make hold-breakdown`, `make eco-eco-new-hold-buffers` |
+| power on the workload (TT) | 2.0: below 1.2's 90.45 mW | 89.71 mW | 89.74 mW | 90.45 mW | 89.43 mW | sign-off `power`, `goals` |
+| core_clk skew and insertion (SS) | 2.0: at most 70 ps and 319.1 ps | 72.8, 313.9 ps | 72.8, 314.6 ps | 76.5, 319.1 ps | 63.6, 265.2 ps | `make eco-eco-new-clock-tree` |
+| routed cells | 2.0: below 1.2's 54,335 | 53,232 | 53,287 | 54,335 | 51,745 | sign-off `size`, `goals` |
 
 The SRAM figures (timing through the macros, their power and the IR drop)
 rest on the kit's typical-only abstract views and are estimates. Run records
@@ -56,6 +66,54 @@ earlier design of run 06 from an empty build folder and matched it to the last
 digit.
 
 ## Releases
+
+### Release 2.0
+
+Release 2.0 is commit 1856998. It is release 1.2's design, the patched
+sources that make writes under `build/eco/eco/src/`, laid out anew in
+`build/eco/eco/new/` by the 1.0 flow with the settings of
+`flow/settings_2.0.tcl`. It changes no function, and the abstract LEF and the
+pin order are byte for byte 1.2's, so the chip top sees the same block. Run 14
+measured 1.2 first: 3,581 hold buffers, 41% at SRAM inputs at FF and 41% on
+shift-mode paths from the short lane and bus trees into the long core_clk
+tree, and 90.45 mW on the workload, of which the hold buffers draw 0.43 mW.
+
+- What changed, each measured at the clock tree stage of 1.0's placement
+  before the layout (run 15): hold repair may use the delay cells HB1 to HB4
+  (RVT), which give an end its delay in fewer cells (1,434 cells at the tree
+  against 3,476), and every clock tree is built of SLVT buffers, which
+  shortens the core_clk tree by 48 ps and its skew by 5 ps. The SRAM clocks
+  hung one level earlier and a delayed hclk tree were measured and dropped.
+- Synthesis, scan stitching, placement, the trees and routing are otherwise
+  1.0's. Scan stitching now ends no tree's part of a chain on a
+  synchronizer's first stage (review row V2), which leaves 1.0's chains as
+  they were. The chains are stitched afresh: 1,306 to 1,311 flops, and
+  their inversions differ from 1.2's (integration notes).
+- The plan to keep each reset synchronizer's test bypass mux apart in
+  synthesis failed: in every attempt the lane synchronizers' mux kept a
+  redundant term of the raw lane reset (run 15). The func-mode `other` entry
+  for the lane resets therefore stays and covers every lane register behind
+  the synchronizer, not only 1.2's 36 watch flops. It stands in
+  `signoff/pending` as a missed target.
+- `make eco-eco-new-<target>` runs a target of 2.0's build folder, and
+  `make signoff` builds 2.0's layout beside 1.0's and signs it off after 1.2.
+  2.0's layout checks also compare its abstract and pin order with 1.2's
+  (`make eco-eco-new-abstract-equal`) and bound its hold cells at 2,000
+  (`make eco-eco-new-hold-buffers`).
+- Sign-off configuration: `signoff/tiadc_corrector_20.toml`, with the same
+  locked limits, a `[frozen]` table on 1.2's routed DEF (ports, pins, pin
+  order and outline), goals below 1.2's power and placed cells, and 1.2's
+  crossings.
+- Hand-off set: `build/eco/eco/new/handoff/` (`make eco-eco-new-handoff`),
+  kept in `views/2.0/`. The timing views change with the shorter trees, so the
+  top must take 2.0's models and insertion delays (integration notes).
+- Run 15 built all four releases from a clean clone of 1856998 into an empty
+  build folder beside the locked limits with `make -j 4 signoff
+  SIGNOFF_ARGS=--release THREADS=8` (156.3 minutes) and gave
+  `SIGNOFF PASS tiadc_corrector: 30 passed; not applicable: frozen, antenna, levels, faults`, `SIGNOFF PASS tiadc_corrector_eco: 31 passed; not applicable: antenna, levels, faults`, `SIGNOFF PASS tiadc_corrector_eco12: 31 passed; not applicable: antenna, levels, faults` and `SIGNOFF PASS tiadc_corrector_20: 31 passed; not applicable: antenna, levels, faults`. The 1.0, 1.1 and 1.2 layouts are byte for byte run 13's.
+
+Open in 2.0: the items of the earlier releases below that concern the
+design, and the items marked release 2.0 among the known weaknesses.
 
 ### Release 1.2
 
@@ -193,10 +251,11 @@ Open in 1.1: the items of release 1.0 below, and the items marked release
 
 To rebuild a release, check out its commit, point `build/` at an empty folder
 and run `make -j 4 signoff SIGNOFF_ARGS=--release THREADS=8`. At 97ad9c1 that
-builds and signs off 1.0 and then 1.1, and at 113fa5f 1.0, 1.1 and 1.2.
+builds and signs off 1.0 and then 1.1, at 113fa5f 1.0, 1.1 and 1.2, and at
+1856998 all four, 2.0's layout built beside 1.0's.
 `make eco-<target>` runs one target of 1.1's build folder (for example
 `eco-final`, `eco-handoff`, `eco-signoff-layout`), and `make eco-eco-<target>`
-one of 1.2's.
+one of 1.2's, and `make eco-eco-new-<target>` one of 2.0's.
 
 ### Release 1.0
 
@@ -209,8 +268,9 @@ The hand-off views that it rebuilt equal those in `views/`.
 Closed: function, coverage and mutants; setup and hold in both modes at SS and
 FF; every limit in the targets table; DRC, LVS, IR drop and routing; the
 hand-off set (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDCs with a reason
-for each exception, pin order) with its checks. Nothing stands in
-`signoff/pending` or `tb/pending`.
+for each exception, pin order) with its checks. No row of `signoff/pending`
+or `tb/pending` concerns release 1.0; the one row of `signoff/pending` is
+release 2.0's missed target, under a key of the project's own.
 
 Open, each with its reason:
 
@@ -240,7 +300,10 @@ random runs of 20,000 cycles, and the first step above covers them. The proofs l
 path (held off, and checked by the scan shift simulation), the SRAMs'
 insides (compared at their pins), the reset sequence (registers are matched
 from any state) and the clock-domain crossings. The specification's
-verification section gives the details.
+verification section gives the details. For release 2.0, `make
+eco-eco-new-equivalence` proves its synthesized netlist against 1.2's patched
+RTL and `make eco-eco-new-equivalence-final` its routed netlist against the
+synthesized one, both full proofs in run 15.
 
 ## Known weaknesses and open items
 
@@ -293,9 +356,12 @@ verification section gives the details.
   `other`, listed with their reason and not verified by it: with test_mode
   low the term cannot change the flops' next state (the equivalence proofs
   hold the netlist to the RTL), and the raw reset changes only together with
-  the asynchronous clear of the synchronizer that the mux passes. A
-  resynthesis that kept the mux apart would remove the term; it was not
-  tried.
+  the asynchronous clear of the synchronizer that the mux passes. Release
+  2.0 tried to keep the mux apart in synthesis and could not: a fresh
+  synthesis of 1.2's RTL puts the same term in each lane synchronizer's own
+  mux, so in 2.0 the entry covers every lane register behind it (1,096
+  crossings). This stands in `signoff/pending` as
+  `release-2.0:lane-reset-waiver` (run 15).
 - Release 1.2: the ECO stage stitches its new scan flops into the chains
   without checking their clock edge against their neighbours' (review finding
   Q6). In this layout none lies between two falling-edge flops, and the scan
@@ -333,11 +399,27 @@ verification section gives the details.
 - The bench takes 18 to 26 s for its twelve runs, under the 40 s limit.
 - The core_clk tree has 7 ps of its 80 ps skew budget left in releases 1.0
   and 1.1, and 3.5 ps in release 1.2, where the latest sink arrives 4.5 ps
-  later than in 1.1 (319.1 ps against 314.6): the tree builder leaves the
-  64 read registers of one snapshot SRAM on a single net, the latest sink of
-  the tree (run 09 record).
-- Hold repair still adds 3,730 buffers, most for the shift mode between the
-  short lane and bus trees and the long core_clk tree (run 07 record).
+  later than in 1.1 (319.1 ps against 314.6). The latest sinks are the read
+  registers of the snapshot SRAMs behind their clock gates at the west edge;
+  many leaves of the tree carry 49 to 64 registers, as those do. Release
+  2.0's SLVT tree has 63.6 ps of skew, 6.4 ps inside its own 70 ps target.
+- Hold repair adds 3,730 buffers in 1.0 and 1.2 holds 3,581, most for the
+  shift mode between the short lane and bus trees and the long core_clk tree
+  and at the SRAM inputs at FF (runs 07 and 14). Release 2.0 holds 1,770 hold
+  cells, 1,689 of them delay cells; the ends that they serve are the same
+  kinds.
+- Release 2.0: the delay cells are about 2.7 times as sensitive to load as
+  BUFx2, and the hold margins of run 07 were set with buffers. At their ends
+  sign-off's extraction gave up to 5.4 ps less hold slack than the flow's in
+  the first 2.0 layout, inside the 10 ps margin on the global routes. The
+  margins were not derived again (review row V6).
+- Release 2.0: the shorter SLVT lane trees moved the lane capture flops'
+  data minus clock by 10 to 17 ps, and the lane spread is 4.5 to 8.2 ps
+  against 1.2's 3.1 to 7.3 ps (limit 50 ps). The clock latencies that the
+  top sees change with the trees, so the top must take 2.0's timing views.
+- Release 2.0: `scripts/lane_spread.tcl` follows only buffers from a lane
+  pin to its capture flops, and the ECO stage does not free the delay cells,
+  so an ECO on 2.0 would add buffers beside them (review row V7).
 - The Liberty models leave out exceptions written with `-to` or `-through`,
   so the top must repeat the reset bounds (integration notes).
 - `make final-picture` failed once in run 11 with the layout viewer exiting
@@ -359,32 +441,35 @@ totals' update against a clear), and the outline stays.
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the
-sign-off checks that need only the sources (`lock`, `design`, `bench`,
-`mutants`, `coverage`), the latency and four-state simulations with their
-self-tests, synthesis and its equivalence with the RTL, placement with its
-integrity checks, the floorplan and scan target check, equivalence of the
-placed netlist with the synthesized one, and the early sign-off of the placed
-design. For release 1.1 it then builds the patched copy, runs the bus-reset
-case on 1.0's and 1.1's RTL and the bus-reset monitor with its self-test. For
-release 1.2 it builds the copy with the second patch, runs the core_clk stop
-case on 1.1's RTL, where it must fail, and on 1.2's, where it must pass, and
-the sign-off checks `lock`, `design` and `bench` of 1.2's sources. To keep CI
-near 20 minutes, the same three checks of 1.1's sources moved from CI to
-`make signoff`, which runs every check of each release; coverage and mutants
-of both patched releases run there too. On a clean clone at 8 threads, with
-an empty HOME and the distribution's Python, all 19 steps passed in 18.7
-minutes at commit 92076ed on an otherwise idle machine, and in 21.0 minutes at
-the release commit 113fa5f with the release build of run 13 running beside
-it.
+sign-off checks of release 1.0 that need only the sources (`lock`, `design`,
+`bench`, `mutants`, `coverage`), and the latency and four-state simulations
+with their self-tests. It then builds release 2.0, the newest design, through
+placement: the twice patched sources, synthesis and its equivalence with the
+RTL, placement with its integrity checks, the floorplan and scan target check,
+equivalence of the placed netlist with the synthesized one, the early
+sign-off of the placed design, and the sign-off checks `lock`, `design` and
+`bench` of 2.0's configuration. For release 1.1 it runs the bus-reset case on
+1.0's and 1.1's RTL and the bus-reset monitor with its self-test, and for
+release 1.2 the core_clk stop case on 1.1's RTL, where it must fail, and on
+1.2's, where it must pass. To keep CI near 20 minutes, release 1.0's
+placement, equivalence of its placed netlist and its early sign-off moved from
+CI to `make signoff`, as did the source checks of 1.1 and 1.2, which cover the
+same design as 2.0's. On a clean clone at 8 threads, with an empty HOME and
+the distribution's Python, all 19 steps passed in 22.3 minutes at commit
+824222b (the release commit 1856998 adds only sign-off figures, which CI does
+not read), with the release build of run 15 and a development sign-off running
+beside it.
 
 `make signoff` rebuilds the routed design and the hand-off views, runs the
 project's target checks (lane spread, clock tree, SLVT share, utilization,
 floorplan, latency, four-state, equivalence of the routed netlist, scan shift
 on the final netlist) and then the whole sign-off, first for release 1.0 and
-then, in `build/eco/`, for the ECO of release 1.1 and, in `build/eco/eco/`,
-for that of release 1.2 (115.2 minutes from an empty build folder at 8
-threads with `make -j 4`, run 13). `make signoff-layout`
-signs off one build folder's layout alone. Other targets: `make synth`, `make place`, `make final`,
+then, in `build/eco/`, for the ECO of release 1.1, in `build/eco/eco/`, for
+that of release 1.2 and, in `build/eco/eco/new/`, for release 2.0, whose
+layout it builds beside 1.0's (156.3 minutes from an empty build
+folder at 8 threads with `make -j 4`, run 15). `make layout` builds
+one build folder's layout and runs its checks, and `make signoff-layout`
+signs it off alone. Other targets: `make synth`, `make place`, `make final`,
 `make gds`, `make handoff`, `make check-handoff`, `make release-views` (copies
 new hand-off views into `views/`), `make targets`, `make hold-breakdown`,
 `make picture`, `make final-picture`, `make fir-sweep`, and a self-test for each own check (`latency-selftest`, `xcheck-selftest`,
@@ -399,7 +484,11 @@ release 1.2: `make eco-eco-sources`, `make eco-eco-<target>`,
 `make core-clk-stop-case`, `make eco-eco-release-views`,
 `make eco-eco-holds`, `make eco-eco-capture-clocks`,
 `make eco-eco-capture-clock-wires` (fails: known weaknesses) and
-`make eco-eco-cells-picture`.
+`make eco-eco-cells-picture`. For release 2.0: `make eco-eco-new-<target>`
+(a target of its build folder), `make eco-eco-new-release-views`,
+`make eco-eco-new-abstract-equal` and `make eco-eco-new-hold-buffers`; `make
+hold-breakdown` and `make power-breakdown` in any build folder take the hold
+cells and the power on the workload apart (run 14).
 
 The project needs the `signoff` command, which is its sign-off, and the
 synthesis, layout, simulation and equivalence tools named in
@@ -417,10 +506,10 @@ and pytest. Build results go to `build/`.
 | `model/` | reference model, coefficient fit, settling study, vector generator |
 | `tests/` | latency, four-state, scan shift and bus-reset monitor simulations; `tests/cases/` holds generated vectors |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | layout scripts by stage, and their settings |
+| `flow/` | layout scripts by stage, their settings, and those of release 2.0 in `settings_2.0.tcl` |
 | `scripts/` | target checks and the CI driver |
 | `tools/` | everything that names a tool: synthesis script, make recipes, versions |
 | `signoff/` | sign-off configuration and the locked limits |
-| `views/` | released hand-off views: abstract LEF, Liberty models at SS and FF, pin order; `views/1.1/` and `views/1.2/` those of releases 1.1 and 1.2 |
+| `views/` | released hand-off views: abstract LEF, Liberty models at SS and FF, pin order; `views/1.1/`, `views/1.2/` and `views/2.0/` those of the later releases |
 | `eco/` | the patches of releases 1.1 and 1.2, applied by make in turn to copies of the sources |
 | `runs/` | table of runs and run records |

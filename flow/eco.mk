@@ -1,25 +1,34 @@
 # Releases after 1.0, included by the top Makefile
 #
-# Each release is a functional ECO on the routed layout of the one before.
+# Each release is an ECO on the routed layout of the one before.
 # Its patch is applied to a copy of that release's sources under the build
 # folder, and the copy is built by this same Makefile in a second build
 # folder inside the first. There the routed database comes from the ECO stage
 # on the one before, and everything after it (GDS, hand-off views, target
 # checks, sign-off) runs as for 1.0. So build/eco holds 1.1 and build/eco/eco
 # holds 1.2, and make eco-eco-<target> runs a target of 1.2's folder.
+# Release 2.1 is an ECO on release 2.0, which is laid out anew beside 1.2
+# (flow/relayout.mk): its folder is build/eco/eco/new/eco, and make
+# eco-eco-new-eco-<target> runs a target there.
 
 RELEASE ?= 1.0
 SOURCE_ROOT ?= .
 NEXT_RELEASE_1.0 := 1.1
 NEXT_RELEASE_1.1 := 1.2
+NEXT_RELEASE_2.0 := 2.1
 NEXT_RELEASE := $(NEXT_RELEASE_$(RELEASE))
 
 # Per release: patch, sign-off configuration, views, and the failing case
 # that the release fixes
 ECO_PATCH_1.1 := eco/bus_reset.patch
 ECO_PATCH_1.2 := eco/core_clk_stop.patch
+ECO_PATCH_2.1 := eco/lane_reset_mux.patch
 ECO_CONFIG_1.1 := signoff/$(TOP)_eco.toml
 ECO_CONFIG_1.2 := signoff/$(TOP)_eco12.toml
+ECO_CONFIG_2.1 := signoff/$(TOP)_21.toml
+# Release 2.1 keeps release 2.0's layout settings and may have no more hold
+# cells than 2.0's 1,770.
+HOLD_BUFFER_LIMIT_2.1 := 1770
 ECO_CASE_ARGS_1.1 := +test=bus_reset_stopped +period_ns=0.8138
 ECO_CASE_ARGS_1.2 := +test=core_clk_stop +period_ns=0.8138
 ECO_CASE_FAILURE_1.1 := reads .*expected
@@ -62,7 +71,9 @@ ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) THREADS=$(THREADS) RELE
   RTL_FILES="$(ECO_RTL_FILES)" SDC_FUNC=$(ECO_SRC)/constraints/$(TOP)_func.sdc SDC_SHIFT=$(ECO_SRC)/constraints/$(TOP)_shift.sdc \
   CONSTRAINTS_DIR=$(ECO_SRC)/constraints SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) RELEASE_DIR=$(ECO_RELEASE_DIR) \
   ECO_START=$(BACKEND_DIR)/final.odb ECO_START_CHAINS=$(PNR_DIR)/scan_chains.txt \
-  FLOORPLAN_START=$(FLOORPLAN_START) FLOORPLAN_CHECK_DEF=$(ECO_DIR)/final/$(TOP).def
+  FLOORPLAN_START=$(FLOORPLAN_START) FLOORPLAN_CHECK_DEF=$(ECO_DIR)/final/$(TOP).def \
+  $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)) \
+  $(if $(HOLD_BUFFER_LIMIT_$(NEXT_RELEASE)),HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT_$(NEXT_RELEASE)))
 
 # eco-synth, eco-gds, eco-handoff and so on: the target of the same name in
 # the next release's build folder. Those of the layout need this release's

@@ -29,6 +29,7 @@ endif
 # The chip top sees no change: the abstract and the pin order of a release
 # laid out anew equal those of the release whose design it takes.
 ABSTRACT_REFERENCE_2.0 := views/1.2
+ABSTRACT_REFERENCE_2.1 := views/2.0
 ABSTRACT_REFERENCE := $(ABSTRACT_REFERENCE_$(RELEASE))
 
 ifneq ($(ABSTRACT_REFERENCE),)

@@ -2,7 +2,7 @@
 
 SIM_DIR := $(BUILD)/sims
 SIM_MODELS := models/fakeram_256x64.sv models/fakeram7_128x64.sv \
-              tests/models/ICGx1_ASAP7_75t_R.sv tests/models/tiadc_lane_source.sv
+              tests/models/ICGx1_ASAP7_75t_R.sv tests/models/OA22x2_ASAP7_75t_R.sv tests/models/tiadc_lane_source.sv
 LATENCY_SOURCES := $(RTL_FILES) $(SIM_MODELS) tests/latency/tiadc_latency_tb.sv
 XCHECK_SOURCES := $(RTL_FILES) $(SIM_MODELS) tests/xcheck/tiadc_xcheck_tb.sv
 

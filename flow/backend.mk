@@ -80,11 +80,29 @@ holds: $(BACKEND_DIR)/final.odb flow/eco_holds.tcl
 	  || { tail -20 $(BACKEND_DIR)/eco_holds.log; exit 1; }
 	@grep -h "^eco hold buffers" $(BACKEND_DIR)/eco_holds.log
 
+# A release whose patch changes no register's function swaps cells instead:
+# the cells of the patched netlist named here take the place of the gates of
+# the earlier layout that compute the same function of the same signals.
+ECO_SWAP_CELLS_2.1 := u_lane?.u_reset_sync.u_bypass_mux
+ECO_SWAP_CELLS := $(ECO_SWAP_CELLS_$(RELEASE))
+
+ifneq ($(ECO_SWAP_CELLS),)
+ECO_CONES := $(BACKEND_DIR)/eco_swaps.tcl
+ECO_START_NETLIST := $(dir $(ECO_START))../final/$(TOP).v
+
+$(ECO_CONES): $(NETLIST) $(ECO_START_NETLIST) flow/eco_swaps.py scripts/reset_reach.py
+	@mkdir -p $(@D)
+	python3 flow/eco_swaps.py --patched $(NETLIST) --routed $(ECO_START_NETLIST) $(STD_LIBERTY_SS:%=--liberty %) \
+	  --kept '$(ECO_SWAP_CELLS)' > $@.new 2> $(BACKEND_DIR)/eco_swaps.log || { cat $(BACKEND_DIR)/eco_swaps.log; rm -f $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $(BACKEND_DIR)/eco_swaps.log
+else
 $(ECO_CONES): $(NETLIST) $(ECO_REGISTERS) flow/eco_cones.tcl flow/config.tcl flow/setup.tcl flow/util.tcl
 	@mkdir -p $(@D)
 	$(LAYOUT_ENV) ECO_REGISTERS=$(ECO_REGISTERS) $(PNR) flow/eco_cones.tcl > $(BACKEND_DIR)/eco_cones.log 2>&1 \
 	  || { tail -20 $(BACKEND_DIR)/eco_cones.log; exit 1; }
 	@grep -h "^eco cones" $(BACKEND_DIR)/eco_cones.log
+endif
 
 $(BACKEND_DIR)/final.sha256: $(ECO_START) $(ECO_CONES) flow/eco.tcl flow/eco_releases.tcl $(BACKEND_COMMON) FORCE
 	$(call update_stamp,$(LAYOUT_ENV) $(PNR))

@@ -17,11 +17,23 @@ file mkdir $report_dir $final_dir
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 set block [ord::get_db_block]
-source $backend_dir/eco_cones.tcl
 source flow/eco_releases.tcl
 set release [dict get $eco_releases $::env(ECO_RELEASE)]
 set base [dict get $release base]
 set prefix [dict get $release prefix]
+
+# The change: cones of changed registers, or cells that take the place of
+# others
+set eco_swaps {}
+if {[dict exists $release change] && [dict get $release change] eq "swap"} {
+  set eco_registers {}
+  set eco_cells {}
+  set eco_sources {}
+  set eco_clock_peers {}
+  source $backend_dir/eco_swaps.tcl
+} else {
+  source $backend_dir/eco_cones.tcl
+}
 
 # Timing modes, as in the routing stage
 # The earlier release's extracted wires time the nets that the ECO leaves
@@ -173,9 +185,38 @@ foreach entry $eco_cells {
   lappend new_cells $inst
 }
 
+# Swapped cells
+# A kept cell takes the old cell's place and nets, and stays as it is through
+# the repairs below. Nets that only the old cell read go to the sweep.
+set old_nets {}
+set swapped_cells {}
+foreach entry $eco_swaps {
+  lassign $entry old_name old_master name master pins released
+  set old [db_inst $old_name]
+  if {[[$old getMaster] getName] ne $old_master} {
+    error "$old_name is a [[$old getMaster] getName], the swap expects a $old_master"
+  }
+  set origin [$old getOrigin]
+  set orient [$old getOrient]
+  set inst [odb::dbInst_create $block [find_master $master] $name]
+  foreach {pin net_name} $pins {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || $net eq ""} {
+      error "no net $net_name for $name/$pin"
+    }
+    [$inst findITerm $pin] connect $net
+  }
+  odb::dbInst_destroy $old
+  $inst setOrient $orient
+  $inst setLocation {*}$origin
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  lappend swapped_cells $inst
+  lappend old_nets {*}$released
+}
+
 # Register inputs
 # The old nets on the changed pins are kept for the sweep below.
-set old_nets {}
 foreach entry $eco_registers {
   lassign $entry name master pins clock
   set inst [db_inst $name]
@@ -271,7 +312,7 @@ foreach net_name [lsort -unique $old_nets] {
   sweep $net_name
 }
 
-puts "eco: [llength $new_registers] new registers, [llength $new_cells] cone cells, [llength $removed] cells removed"
+puts "eco: [llength $new_registers] new registers, [llength $new_cells] cone cells, [llength $swapped_cells] swapped cells, [llength $removed] cells removed"
 
 # Placement
 # Every earlier cell is locked, so detailed placement moves only the new
@@ -548,7 +589,13 @@ for {set round 1} {$round <= 2} {incr round} {
       repair_design
     }
   }
+  if {$hold_delay_cells ne ""} {
+    unset_dont_use $hold_delay_cells
+  }
   repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+  if {$hold_delay_cells ne ""} {
+    set_dont_use $hold_delay_cells
+  }
   repair_timing -setup -setup_margin $setup_margin
   detailed_placement
   check_placement -verbose
@@ -621,7 +668,7 @@ set channel [open $backend_dir/eco_removed.toml w]
 puts $channel "# $base cells that the [dict get $release name] ECO removes, written by flow/eco.tcl"
 puts $channel "\[frozen\]"
 puts $channel "except = \["
-puts $channel "  # logic and hold buffers of the old fan-in cones, left without loads"
+puts $channel "  # [dict get $release removed_reason]"
 foreach name [lsort -dictionary $removed_names] {
   puts $channel "  \"[string map {\\ \\\\} $name]\","
 }

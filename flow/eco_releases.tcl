@@ -6,6 +6,10 @@
 # kept_leaves  registers whose clock leaf nets take no new register
 # repair_routed_slew  repair slew again on the extracted wires of the first
 #                     routing round
+# removed_reason      why the removed cells go, for the list of removed cells
+# change              cones (the default): the fan-in cones of the changed
+#                     registers; swap: cells of the patched netlist take the
+#                     place of gates of the layout (flow/eco_swaps.py)
 set eco_releases {
   1.1 {
     base 1.0
@@ -13,6 +17,7 @@ set eco_releases {
     name bus-reset
     kept_leaves {}
     repair_routed_slew 0
+    removed_reason {logic and hold buffers of the old fan-in cones, left without loads}
   }
   1.2 {
     base 1.1
@@ -20,5 +25,15 @@ set eco_releases {
     name core_clk-stop
     kept_leaves {u_lane?.rise_q* u_lane?.fall_q*}
     repair_routed_slew 1
+    removed_reason {logic and hold buffers of the old fan-in cones, left without loads}
+  }
+  2.1 {
+    base 2.0
+    prefix eco21
+    name lane-reset-mux
+    kept_leaves {u_lane?.rise_q* u_lane?.fall_q*}
+    repair_routed_slew 1
+    removed_reason {reset bypass muxes that synthesis merged with a redundant raw-reset term, each replaced by the kept cell of the patched synchronizer}
+    change swap
   }
 }

@@ -72,6 +72,7 @@ $(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/lane_spread.mk
 include flow/handoff.mk
 include flow/eco.mk
 include flow/relayout.mk

@@ -74,11 +74,26 @@ $(CAPTURE_SELFTEST_DIR)/%.result: $(FINAL_DEF) scripts/check_capture_clocks.py F
 	@grep -m 1 "^CAPTURE CLOCKS FAIL" $(@D)/$*.log | sed 's/^/capture clocks self-test $*: /' | tee $@
 	@rm -f $(@D)/$*.def
 
-# Hold buffers that the ECO added, by mode
+# Hold buffers that the ECO added, by mode, and none beside an earlier hold
+# cell. The self-test adds a buffer after one of the earlier hold cells in a
+# copy of the layout, and the check must fail on it by name.
 holds: $(BACKEND_DIR)/final.odb flow/eco_holds.tcl
 	$(LAYOUT_ENV) $(PNR) flow/eco_holds.tcl > $(BACKEND_DIR)/eco_holds.log 2>&1 \
-	  || { tail -20 $(BACKEND_DIR)/eco_holds.log; exit 1; }
+	  || { grep -h "^FAIL" $(BACKEND_DIR)/eco_holds.log; tail -20 $(BACKEND_DIR)/eco_holds.log; exit 1; }
 	@grep -h "^eco hold buffers" $(BACKEND_DIR)/eco_holds.log
+
+.PHONY: holds-selftest
+HOLDS_SELFTEST_DIR := $(BACKEND_DIR)/holds_selftest
+
+holds-selftest: $(BACKEND_DIR)/final.odb flow/eco_holds.tcl flow/eco_holds_fault.tcl
+	@mkdir -p $(HOLDS_SELFTEST_DIR)
+	@$(LAYOUT_ENV) HOLDS_DB=$(HOLDS_SELFTEST_DIR)/beside.odb $(PNR) flow/eco_holds_fault.tcl > $(HOLDS_SELFTEST_DIR)/fault.log 2>&1 \
+	  || { tail -20 $(HOLDS_SELFTEST_DIR)/fault.log; exit 1; }
+	@grep -h "^fault:" $(HOLDS_SELFTEST_DIR)/fault.log
+	@if $(LAYOUT_ENV) HOLDS_DB=$(HOLDS_SELFTEST_DIR)/beside.odb $(PNR) flow/eco_holds.tcl > $(HOLDS_SELFTEST_DIR)/beside.log 2>&1; then \
+	  echo "holds self-test: passed with a buffer beside an earlier hold cell"; exit 1; fi
+	@grep -m 1 "^FAIL  eco hold cell hold_fault " $(HOLDS_SELFTEST_DIR)/beside.log | sed 's/^/holds self-test: /' \
+	  || { echo "holds self-test: failed for another reason"; tail -5 $(HOLDS_SELFTEST_DIR)/beside.log; exit 1; }
 
 # A release whose patch changes no register's function swaps cells instead:
 # the cells of the patched netlist named here take the place of the gates of
@@ -88,6 +103,7 @@ ECO_SWAP_CELLS := $(ECO_SWAP_CELLS_$(RELEASE))
 
 ifneq ($(ECO_SWAP_CELLS),)
 ECO_CONES := $(BACKEND_DIR)/eco_swaps.tcl
+ECO_LAYOUT_CHECKS += holds
 ECO_START_NETLIST := $(dir $(ECO_START))../final/$(TOP).v
 
 $(ECO_CONES): $(NETLIST) $(ECO_START_NETLIST) flow/eco_swaps.py scripts/reset_reach.py

@@ -82,7 +82,8 @@ eco-%: $(ECO_PATCHED)
 	+$(ECO_MAKE) $*
 
 ECO_LAYOUT_TARGETS := cones holds capture-clocks capture-clock-wires capture-clocks-selftest final gds handoff targets lane-spread clock-tree slvt-share utilization \
-  check-floorplan equivalence-final scan-shift signoff-layout release-views final-picture hold-breakdown power-breakdown
+  check-floorplan equivalence-final scan-shift signoff-layout release-views final-picture hold-breakdown power-breakdown \
+  holds-selftest lane-spread-selftest
 $(ECO_LAYOUT_TARGETS:%=eco-%) $(ECO_LAYOUT_TARGETS:%=eco-eco-%): $(BACKEND_DIR)/final.odb $(NETLIST) $(FLOORPLAN_START).odb
 
 # The next release's sign-off checks that need only the sources

@@ -85,6 +85,7 @@ proc read_timing {spef} {
 read_timing $start_spef
 report_slacks $base
 set start_setup [tcl::mathfunc::min {*}[lmap corner {slow fast shift_slow shift_fast} {worst_slack_at $corner max}]]
+set start_hold [tcl::mathfunc::min {*}[lmap corner {slow fast shift_slow shift_fast} {worst_slack_at $corner min}]]
 
 # Fillers make way for the new cells and come back at the end. The router
 # follows the edits from here on.
@@ -579,6 +580,15 @@ define_process_corner -ext_model_index 0 X
 set routed_pins $start_pins
 set setup_margin $start_setup
 set hold_margin 10.0
+
+# A release that changes only a few gates keeps the earlier layout's hold
+# margin: hold repair then pads only the ends that the change brings under
+# the worst hold slack that the layout had, and not ends elsewhere that were
+# accepted at their extracted slack.
+if {[dict exists $release hold_margin] && [dict get $release hold_margin] eq "start"} {
+  set hold_margin [expr {max(0.0, min($hold_margin, $start_hold))}]
+}
+puts [format "eco: hold margin %.1f ps" $hold_margin]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 for {set round 1} {$round <= 2} {incr round} {

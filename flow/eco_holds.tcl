@@ -4,10 +4,15 @@
 # and for shift alone otherwise. Paths between unrelated functional clocks
 # have no func-mode hold check, so those of the crossings into the core that
 # the one scan clock makes real land in the second group.
+#
+# The ECO may free or reuse the release's delay cells, but must not put a
+# hold cell of its own beside one of the earlier layout's hold cells, in
+# series on the same path: such a cell fails the check, by name.
 source flow/setup.tcl
 source flow/util.tcl
 set backend_dir $build_dir/backend
-read_db $backend_dir/final.odb
+set holds_db [expr {[info exists ::env(HOLDS_DB)] ? $::env(HOLDS_DB) : "$backend_dir/final.odb"}]
+read_db $holds_db
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
@@ -69,3 +74,30 @@ foreach inst [$block getInsts] {
 }
 set total [expr {[dict get $counts func] + [dict get $counts shift]}]
 puts "eco hold buffers: $total added, [dict get $counts func] on func-mode hold paths, [dict get $counts shift] on shift-mode paths alone"
+
+# Added hold cells beside the earlier hold cells
+set beside {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match hold* $name] || [dict exists $start_cells $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq "" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [[$other getInst] getName]
+      if {$neighbour ne $name && [string match hold* $neighbour] && [dict exists $start_cells $neighbour]} {
+        lappend beside "$name ([[$inst getMaster] getName]) beside $neighbour ([[[$other getInst] getMaster] getName])"
+      }
+    }
+  }
+}
+foreach line [lsort -unique $beside] {
+  puts "FAIL  eco hold cell $line"
+}
+if {[llength $beside]} {
+  error "[llength [lsort -unique $beside]] hold cells of the ECO stand beside hold cells of the earlier layout"
+}

@@ -7,6 +7,8 @@
 # repair_routed_slew  repair slew again on the extracted wires of the first
 #                     routing round
 # removed_reason      why the removed cells go, for the list of removed cells
+# hold_margin         start: hold repair aims at the earlier layout's worst
+#                     hold slack, not at the stage margin of 10 ps
 # change              cones (the default): the fan-in cones of the changed
 #                     registers; swap: cells of the patched netlist take the
 #                     place of gates of the layout (flow/eco_swaps.py)
@@ -35,5 +37,6 @@ set eco_releases {
     repair_routed_slew 1
     removed_reason {reset bypass muxes that synthesis merged with a redundant raw-reset term, each replaced by the kept cell of the patched synchronizer}
     change swap
+    hold_margin start
   }
 }

@@ -98,6 +98,33 @@ $(EQUIV_FINAL_STAMP): $(FINAL_NETLIST) $(NETLIST)
 	@grep -h "Verdict" $(EQ_ROOT)/final/eqcheck.log
 	@touch $@
 
+# Sources of a release whose patch changes no function against the sources
+# of the release before. The earlier sources' reference is proved against
+# this release's netlist, which the equivalence target above proves against
+# this release's own sources, so both sets of sources are equal.
+ifneq ($(ECO_SWAP_CELLS),)
+EQUIV_SOURCES_STAMP := $(BUILD)/eqcheck/sources/passed
+ECO_BASE_SYNTH := $(dir $(ECO_BASE_NETLIST))
+ECO_LAYOUT_CHECKS += equivalence-sources
+
+.PHONY: equivalence-sources
+equivalence-sources: $(EQUIV_SOURCES_STAMP)
+
+$(EQUIV_SOURCES_STAMP): $(NETLIST) $(ECO_BASE_SYNTH)reference.v
+	@echo "eqcheck: $(EQ_ROOT)/sources, log in eqcheck.log there"
+	@rm -rf $(EQ_ROOT)/sources
+	@mkdir -p $(EQ_ROOT)/sources/in
+	@cp $(ECO_BASE_SYNTH)reference.v $(EQ_ROOT)/sources/in/reference_base.v
+	@cp -r $(NETLIST) $(SYNTH_DIR)/reference.v.boxes $(SYNTH_DIR)/stages $(EQ_ROOT)/sources/in/
+	@python3 tools/eqcheck_job.py --top $(TOP) --golden in/reference_base.v --candidate in/$(TOP).v \
+	  --boxes in/reference.v.boxes --findings $(ECO_BASE_SYNTH)reference.findings --hints in/stages \
+	  $(EQ_CLOCKS) $(EQ_LIBS) --threads $(THREADS) > $(EQ_ROOT)/sources/job.yaml
+	@cd $(EQ_ROOT)/sources && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	  || { tail -20 eqcheck.log; exit 1; }
+	@grep -h "Verdict" $(EQ_ROOT)/sources/eqcheck.log
+	@touch $@
+endif
+
 # Registers that an ECO changes
 # The 1.0 netlist, given the new registers unconnected, is compared with the
 # patched netlist register by register, in one sweep over all points. eqcheck

@@ -87,6 +87,23 @@ equivalence-place: $(EQUIV_PLACE_STAMP)
 
 equivalence-final: $(EQUIV_FINAL_STAMP)
 
+# Where the raw reset ports reach data logic, in func mode: the cells at
+# which each meets other logic and the register ends behind them, in the
+# synthesized and in the routed netlist. The bus reset is synchronous and
+# left out; the core reset's own synchronizer into the bus side is expected.
+RESET_PORTS := core_rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n
+RESET_REACH_ALLOW := 'core_rst_n:\u_ahb.u_core_rst_seen.sync_stage1_q*'
+RESET_REACH = python3 scripts/reset_reach.py $(STD_LIBERTY_SS:%=--liberty %) $(RESET_PORTS:%=--port %) \
+  $(RESET_REACH_ALLOW:%=--allow %)
+
+.PHONY: reset-reach reset-reach-final
+
+reset-reach: $(NETLIST)
+	$(RESET_REACH) --netlist $(NETLIST)
+
+reset-reach-final: $(FINAL_NETLIST)
+	$(RESET_REACH) --netlist $(FINAL_NETLIST)
+
 # Reference model and generated files
 model-check:
 	python3 -m pytest -q model

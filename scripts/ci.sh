@@ -44,6 +44,11 @@ run_step equivalence-place make eco-eco-new-equivalence-place THREADS=$threads
 run_step signoff-early make eco-eco-new-early-place THREADS=$threads
 run_step signoff-20-sources make eco-eco-new-signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench THREADS=$threads
 
+# Release 2.1: the thrice patched sources and their sign-off checks. Its
+# synthesis, ECO and the reset listing run in make signoff.
+run_step eco21-sources make eco-eco-new-eco-sources
+run_step signoff-21-sources make eco-eco-new-eco-signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench THREADS=$threads
+
 # Release 1.1: the patched sources, and the bus-reset case on 1.0's and
 # 1.1's RTL with its monitor. The sign-off checks of 1.1's sources moved to
 # make signoff, where the whole sign-off of 1.1 runs them.

@@ -11,11 +11,18 @@ set channel [open $start_def]
 set text [read $channel]
 close $channel
 
+# A delay cell where the earlier layout has one, else a hold buffer
 set target ""
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match hold* $name] && [string first "- $name " $text] >= 0} {
-    set target $inst
+foreach pattern {HB* BUF*} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match hold* $name] && [string match $pattern [[$inst getMaster] getName]]
+        && [string first "- $name " $text] >= 0} {
+      set target $inst
+      break
+    }
+  }
+  if {$target ne ""} {
     break
   }
 }

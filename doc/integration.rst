@@ -397,6 +397,27 @@ Chain  Flops  Shifted bit
 7      1,306  as shifted in
 =====  =====  ==============
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's routed layout with four gates swapped by an ECO
+(``build/eco/eco/new/eco/``): in each lane's reset synchronizer the bypass
+mux is now the kept OA22 cell ``u_laneN.u_reset_sync.u_bypass_mux``, in the
+place of 2.0's OA222. No cell moved, and the clock trees, the scan chains and
+the capture flops are 2.0's, so the insertion delays and the chain table
+above hold for 2.1 too. Its hand-off set is built by ``make
+eco-eco-new-eco-handoff`` and kept in ``views/2.1/``. The abstract LEF and
+the pin order are byte for byte 2.0's (``make eco-eco-new-eco-abstract-equal``).
+The Liberty models are written again from the ECO layout's extraction and
+their tables differ from 2.0's in small amounts, so the top should take
+2.1's models with its layout.
+
+The function, the port budgets and the exceptions that the top must repeat
+are unchanged. With test_mode at 0 each lane reset port now reaches only the
+clear pins of its two reset synchronizers and a held input of the kept cell,
+which the top's functional timing blocks by the same case analysis on
+test_mode.
+
 The checks of ``make handoff`` (and ``make check-handoff``) are:
 
 * The views agree with each other and with the die: pins and directions of

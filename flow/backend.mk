@@ -103,7 +103,7 @@ ECO_SWAP_CELLS := $(ECO_SWAP_CELLS_$(RELEASE))
 
 ifneq ($(ECO_SWAP_CELLS),)
 ECO_CONES := $(BACKEND_DIR)/eco_swaps.tcl
-ECO_LAYOUT_CHECKS += holds holds-selftest lane-spread-selftest
+ECO_LAYOUT_CHECKS += holds holds-selftest lane-spread-selftest capture-clock-wires
 ECO_START_NETLIST := $(dir $(ECO_START))../final/$(TOP).v
 
 $(ECO_CONES): $(NETLIST) $(ECO_START_NETLIST) flow/eco_swaps.py scripts/reset_reach.py

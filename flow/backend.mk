@@ -103,13 +103,17 @@ ECO_SWAP_CELLS := $(ECO_SWAP_CELLS_$(RELEASE))
 
 ifneq ($(ECO_SWAP_CELLS),)
 ECO_CONES := $(BACKEND_DIR)/eco_swaps.tcl
-ECO_LAYOUT_CHECKS += holds holds-selftest lane-spread-selftest capture-clock-wires
+ECO_LAYOUT_CHECKS += holds holds-selftest lane-spread-selftest capture-clock-wires reset-reach-final
 ECO_START_NETLIST := $(dir $(ECO_START))../final/$(TOP).v
+ECO_SWAPS_COMMAND = python3 flow/eco_swaps.py --patched $(NETLIST) --routed $(ECO_START_NETLIST) \
+  $(STD_LIBERTY_SS:%=--liberty %) --kept "$(ECO_SWAP_CELLS)"
 
-$(ECO_CONES): $(NETLIST) $(ECO_START_NETLIST) flow/eco_swaps.py scripts/reset_reach.py
+$(BACKEND_DIR)/eco_swaps.sha256: $(NETLIST) $(ECO_START_NETLIST) flow/eco_swaps.py scripts/reset_reach.py FORCE
+	$(call update_stamp,$(ECO_SWAPS_COMMAND))
+
+$(ECO_CONES): $(BACKEND_DIR)/eco_swaps.sha256
 	@mkdir -p $(@D)
-	python3 flow/eco_swaps.py --patched $(NETLIST) --routed $(ECO_START_NETLIST) $(STD_LIBERTY_SS:%=--liberty %) \
-	  --kept '$(ECO_SWAP_CELLS)' > $@.new 2> $(BACKEND_DIR)/eco_swaps.log || { cat $(BACKEND_DIR)/eco_swaps.log; rm -f $@.new; exit 1; }
+	$(ECO_SWAPS_COMMAND) > $@.new 2> $(BACKEND_DIR)/eco_swaps.log || { cat $(BACKEND_DIR)/eco_swaps.log; rm -f $@.new; exit 1; }
 	@mv $@.new $@
 	@cat $(BACKEND_DIR)/eco_swaps.log
 else

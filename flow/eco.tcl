@@ -191,13 +191,15 @@ foreach entry $eco_cells {
 # the repairs below. Nets that only the old cell read go to the sweep.
 set old_nets {}
 set swapped_cells {}
+set swapped_places [dict create]
 foreach entry $eco_swaps {
   lassign $entry old_name old_master name master pins released
   set old [db_inst $old_name]
   if {[[$old getMaster] getName] ne $old_master} {
     error "$old_name is a [[$old getMaster] getName], the swap expects a $old_master"
   }
-  set origin [$old getOrigin]
+  set location [$old getLocation]
+  set footprint [$old getBBox]
   set orient [$old getOrient]
   set inst [odb::dbInst_create $block [find_master $master] $name]
   foreach {pin net_name} $pins {
@@ -209,9 +211,15 @@ foreach entry $eco_swaps {
   }
   odb::dbInst_destroy $old
   $inst setOrient $orient
-  $inst setLocation {*}$origin
-  $inst setPlacementStatus PLACED
+  $inst setLocation {*}$location
+  set box [$inst getBBox]
+  if {[$box xMin] < [$footprint xMin] || [$box xMax] > [$footprint xMax]
+      || [$box yMin] != [$footprint yMin] || [$box yMax] != [$footprint yMax]} {
+    error "$name does not fit the place of $old_name"
+  }
+  $inst setPlacementStatus FIRM
   $inst setDoNotTouch 1
+  dict set swapped_places $name [list {*}$location $orient]
   lappend swapped_cells $inst
   lappend old_nets {*}$released
 }
@@ -664,6 +672,13 @@ foreach inst [$block getInsts] {
   } elseif {[lrange [dict get $start_places $name] 1 3] ne [list {*}[$inst getOrigin] [$inst getPlacementStatus]]} {
     dict incr counts moved
   }
+}
+dict for {name place} $swapped_places {
+  set inst [$block findInst $name]
+  if {[list {*}[$inst getLocation] [$inst getOrient]] ne $place} {
+    lappend failures "$name left the place of the cell it replaces"
+  }
+  $inst setPlacementStatus PLACED
 }
 set removed_names {}
 dict for {name place} $start_places {

@@ -126,6 +126,9 @@ def main():
             sys.exit(f"eco swaps: {name} is a {cell} with {len(out_pins)} outputs")
         out_pin = out_pins[0]
         tree, inputs = patched.function(name, out_pin)
+        tied = sorted(pin for pin, (root, _) in inputs.items() if root.startswith("const"))
+        if tied:
+            sys.exit(f"eco swaps: {name} has tied inputs ({', '.join(tied)}), which this step does not place")
         roots = sorted({root for root, _ in inputs.values() if not root.startswith("const")})
         registers = [root for root in roots if root.startswith("pin ") and patched.sequential(root[4:].split("/")[0])]
         if not registers:
@@ -179,8 +182,6 @@ def main():
         pins = []
         for pin in sorted(inputs):
             root, inversions = inputs[pin]
-            if root.startswith("const"):
-                sys.exit(f"eco swaps: {name}/{pin} is tied, which this step does not place")
             nets = sorted({old_connections[old_pin] for old_pin, (old_root, old_inversions) in old_inputs.items()
                            if old_root == root and old_inversions % 2 == inversions % 2})
             if not nets:

@@ -104,7 +104,10 @@ Synthesis of the patched sources reads a miss of 112 ps in its own layout
 estimate, against 33 ps for 2.0's sources; the latest path runs from
 ``hresetn_q`` into ``u_core_regs``, outside the synchronizers. This netlist
 is the reference of release 2.1's equivalence checks and is not laid out:
-2.1 is an ECO on 2.0's routed layout (run 17).
+2.1 is an ECO on 2.0's routed layout (run 17), which swaps in only the four
+lane cells, since only those pass a raw reset on in 2.0. The six other
+synchronizers keep 2.0's gates there, so a new layout of 2.1's sources would
+differ from the ECO's in those six places.
 
 Equivalence of the sources
 --------------------------

@@ -30,9 +30,10 @@ sdc = ["build/eco/eco/new/eco/src/constraints/tiadc_corrector_shift.sdc"]
 
 # The ECO starts from the routed 2.0 layout. No 2.0 cell moves, the clock
 # trees keep their cells, places and sinks, and the ports, their shapes and
-# order and the outline stay. The only 2.0 cells that go are the ten cells
-# that synthesis made of the reset synchronizers' bypass muxes, and the fill
-# where the kept cells stand.
+# order and the outline stay. The only 2.0 cells that go are the four OA222
+# cells that synthesis made of the lane reset synchronizers' bypass muxes,
+# each replaced by the kept cell in its place. The other six synchronizers'
+# muxes pass no raw reset to data logic in 2.0 and stay as 2.0 placed them.
 [frozen]
 start = "build/eco/eco/new/final/tiadc_corrector.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -400,5 +400,83 @@ and 1.2 with the new scripts. Rows V1 to V7 give what it found.
        capture flops, and the ECO stage never frees the delay cells, so an
        ECO on 2.0 would add buffers beside them.
      - note
-     - Not changed. No delay cell stands on a lane input in 2.0.
-     - ``make eco-eco-new-lane-spread``
+     - Fixed for release 2.1: the lane spread check times through delay
+       cells and buffers and fails naming any other cell; the ECO stage may
+       use the delay cells in its hold repair, and its hold check fails an
+       ECO hold cell put beside an earlier hold cell. The earlier lane spread
+       script stopped on an empty pin on both broken copies, and the earlier
+       hold check passed with a buffer after an earlier delay cell.
+     - ``make eco-eco-new-eco-lane-spread-selftest``,
+       ``make eco-eco-new-eco-holds-selftest``
+
+Review of release 2.1
+---------------------
+
+The cause record (run 16), the third patch, the swap plan and the ECO stage,
+and 2.1's sign-off configuration were reviewed apart from their writing, on
+2.0's and 2.1's routed layouts of the development build. The review walked
+the raw resets through 2.1's routed netlist, ran sign-off's crossings and
+frozen checks, timed every lane's reset paths through the kept cell in both
+modes at SS and FF (worst setup 712.5 ps, hold 55.4 ps, shift hold 124.1 ps,
+59 ps of slew at the kept cell), compared the capture clocks, and read the
+changes for their effect on 1.0 to 2.0. Rows W1 to W7 give what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The ECO placed each kept cell at the old cell's origin, which for a
+       flipped cell is its top edge, so three of the four cells landed a row
+       up and legalization moved them (lane 1 from 97632 7290 to
+       97524 7830). Sign-off's frozen placement follows only 2.0's cells and
+       could not see it.
+     - fault
+     - The kept cell takes the old cell's lower-left corner, must fit its
+       footprint, stays fixed through placement, and the stage fails if it
+       has moved at the end.
+     - ECO stage, run 17
+   * - W2
+     - Only the four lane synchronizers' muxes are swapped; the other six of
+       the ten kept cells of 2.1's netlist are not in the layout, where
+       2.0's clean AO32 and AO221 gates stay. Texts said every synchronizer.
+     - note
+     - Texts corrected; the README says that a new layout of 2.1's sources
+       differs from the ECO's in those six places.
+     - equivalence proofs, ``make eco-eco-new-eco-reset-reach-final``
+   * - W3
+     - The reset listing was in no build although CI's comment said
+       ``make signoff`` ran it.
+     - note
+     - 2.1's layout checks run it on the routed netlist.
+     - ``make eco-eco-new-eco-layout``
+   * - W4
+     - With a tied input on a kept cell the swap plan compared against no
+       truth table and named any gate of other signals as a match (it still
+       stopped, with a misleading message).
+     - note
+     - The plan stops at once on a tied input.
+     - ``flow/eco_swaps.py``
+   * - W5
+     - The swap plan was made by file dates and ignored the kept-cell pattern
+       and the libraries.
+     - risk
+     - It has a content stamp over its inputs and command.
+     - ``flow/backend.mk``
+   * - W6
+     - A swap release's hold margin is the earlier layout's worst hold slack
+       (3.7 ps in 2.0), which also applies to the swap's own new paths.
+     - risk
+     - Not changed: the new reset paths have at least 55.4 ps of hold at FF.
+     - sign-off ``slack``
+   * - W7
+     - The specification had no release 2.1 section, and run 16 had no row in
+       the table of runs.
+     - note
+     - Both added.
+     - ``doc/plan.rst``, ``runs/index.rst``

@@ -445,7 +445,10 @@ Each domain has its own active-low reset.
 
 All flops other than the reset synchronizers reset synchronously, because ASAP7
 has no scan flop with an asynchronous reset. In test mode each reset
-synchronizer's output is bypassed by its reset port.
+synchronizer's output is bypassed by its reset port. From release 2.1 the
+bypass mux is one instantiated OA22 cell, so that with test_mode low the raw
+reset reaches the synchronized reset only through an input that test_mode
+holds (release 2.1 below).
 
 Clocks and crossings
 --------------------
@@ -708,6 +711,36 @@ those nets are compared apart (``make eco-eco-capture-clock-wires``), and a
 change there is listed with the release. The 36 new lane flops become scan
 flops in the chain of their own lane, and the 17 new core_clk flops join
 chains of the core_clk tree.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.0 laid 1.2's design out anew, and its synthesis turned each lane
+reset synchronizer's bypass mux into an OA222 with a redundant term in the
+raw lane reset, through which the reset reached the lane's 270 write-side
+registers in functional mode (run 16). Release 2.1 removes that path with a
+third patch (``eco/lane_reset_mux.patch``), which builds the mux of
+``tiadc_reset_sync`` from one OA22x2 cell that synthesis keeps:
+
+.. code-block:: text
+
+   reset = (!test_mode | !rst_n_in) & (test_mode | !stage2_q)
+   rst_n_out = !reset
+
+With test_mode low the first term is held at 1, so the reset follows the
+second stage alone. The patch changes no function: the equivalence checker
+proves 2.0's sources and 2.1's equal through 2.1's netlist.
+
+The ECO swaps cells rather than copying register cones. For each of the four
+lane synchronizers' kept cells, the swap plan (``flow/eco_swaps.py``) follows
+every input back through buffers and inverters to its root and picks the one
+gate of 2.0's routed netlist that computes the same function of the same
+roots, which is the lane's OA222. The kept cell takes that gate's place and
+output net, and each input the gate's net that carries its root at the same
+polarity. The six other synchronizers pass no raw reset on in 2.0 and keep
+2.0's gates. Repair, routing and fill are the ECO stage's, with the hold
+margin held at 2.0's worst hold slack so that no end that 2.0 accepted is
+padded again.
 
 Power grid
 ~~~~~~~~~~

@@ -62,11 +62,13 @@ max = 4
 figure = "nets_rerouted"
 max = 112
 
-# Release 2.0 drew 89.43 mW on the workload (run 15), and the swap must not
-# draw more.
+# Release 2.0 drew 89.4307 mW on the workload (its row in runs/signoff.csv,
+# 89.43 mW as the README rounds it), and the swap must not draw more. The
+# goal was first written as the rounded 89.43, which the first 2.1 layout's
+# 89.4305 mW failed (run 17).
 [[goal]]
 figure = "power_mw"
-max = 89.43
+max = 89.4307
 
 # Both SRAMs have a typical view only. The kit's fakeram7_128x64 ships no
 # usable model, so both take the project's own.

@@ -199,7 +199,8 @@ foreach entry $eco_swaps {
     error "$old_name is a [[$old getMaster] getName], the swap expects a $old_master"
   }
   set location [$old getLocation]
-  set footprint [$old getBBox]
+  set box [$old getBBox]
+  set footprint [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   set orient [$old getOrient]
   set inst [odb::dbInst_create $block [find_master $master] $name]
   foreach {pin net_name} $pins {
@@ -213,8 +214,8 @@ foreach entry $eco_swaps {
   $inst setOrient $orient
   $inst setLocation {*}$location
   set box [$inst getBBox]
-  if {[$box xMin] < [$footprint xMin] || [$box xMax] > [$footprint xMax]
-      || [$box yMin] != [$footprint yMin] || [$box yMax] != [$footprint yMax]} {
+  lassign $footprint x_min y_min x_max y_max
+  if {[$box xMin] < $x_min || [$box xMax] > $x_max || [$box yMin] != $y_min || [$box yMax] != $y_max} {
     error "$name does not fit the place of $old_name"
   }
   $inst setPlacementStatus FIRM

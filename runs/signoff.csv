@@ -27,6 +27,20 @@ tiadc_corrector_20,setup_slack_ns,0.029107
 tiadc_corrector_20,synth_cells,46274
 tiadc_corrector_20,timed_endpoints,43000
 tiadc_corrector_20,wire_length_um,320973
+tiadc_corrector_21,bench_samples_per_cycle,4
+tiadc_corrector_21,cell_area_um2,8215.73
+tiadc_corrector_21,core_area_um2,21164.5
+tiadc_corrector_21,die_area_um2,22062.6
+tiadc_corrector_21,excepted_endpoints,716
+tiadc_corrector_21,exceptions,34
+tiadc_corrector_21,hold_slack_ns,0.003786
+tiadc_corrector_21,max_delays_ns,2.4414
+tiadc_corrector_21,period_ns,0.8138
+tiadc_corrector_21,power_mw,89.4306
+tiadc_corrector_21,setup_slack_ns,0.029107
+tiadc_corrector_21,synth_cells,44799
+tiadc_corrector_21,timed_endpoints,43000
+tiadc_corrector_21,wire_length_um,320970
 tiadc_corrector_eco,bench_samples_per_cycle,4
 tiadc_corrector_eco,cell_area_um2,8352.11
 tiadc_corrector_eco,core_area_um2,21164.5

@@ -30,6 +30,10 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
        buffers, power (f)          power (f)
 15     release 2.0, new layout of  sign-off     +29.1     0         +3.8       0         0      8,216        51,745
        1.2's design, --release (g)
+16     lane reset cause, 2.1's     crossings    --        --        --         --        --     --           44,809
+       trial netlist (h)           (h)
+17     release 2.1, cell swap ECO  sign-off     +29.1     0         +3.8       0         0      8,216        51,745
+       on 2.0, development (i)
 =====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
@@ -44,6 +48,10 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
     figures are run 13's for the same layout.
 (g) The same build signed off releases 1.0, 1.1 and 1.2 again, with run 13's
     figures; the row gives release 2.0's.
+(h) Sign-off's crossings alone, on an unplaced DEF of the netlist
+    synthesized from 2.1's sources; cells of that netlist.
+(i) A whole development sign-off of the ECO layout, which recorded 2.1's
+    figures in ``signoff.csv``.
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_committed_flow.rst``,
@@ -51,7 +59,8 @@ Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``07_hold_repair.rst``, ``08_rebuild_run06.rst``, ``09_closure_record.rst``,
 ``10_clean_rebuild.rst``, ``11_release.rst``, ``12_release_1_1.rst``,
 ``13_release_1_2.rst``, ``14_measurement_1_2.rst``,
-``15_release_2_0.rst``. Runs 05 to 13 and 15 give
+``15_release_2_0.rst``, ``16_lane_reset_cause.rst``,
+``17_release_2_1_eco.rst``. Runs 05 to 13, 15 and 17 give
 sign-off's figures with extracted parasitics. The DRC column of runs 05, 06 and 08 to 13
 counts judged markers (about
 24,000 more lie in rules that stock blocks break too), and that of run 07
@@ -63,4 +72,5 @@ recorded before run 13 by a development sign-off of the same ECO layout, which
 failed only on crossings that the configuration did not yet list (the core's
 live flag and the lane resets' redundant term, both listed since), and those
 of release 2.0's layout (``tiadc_corrector_20``), recorded before run 15 by a
-whole development sign-off of the same layout.
+whole development sign-off of the same layout, and those of release 2.1's
+layout (``tiadc_corrector_21``), recorded by run 17.

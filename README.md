@@ -67,6 +67,50 @@ digit.
 
 ## Releases
 
+### Release 2.1
+
+Release 2.1 is release 2.0's routed layout with four gates swapped by an ECO,
+so that no raw lane reset reaches a register's data logic in functional mode
+and its sign-off configuration needs no func-mode `other` crossing entry.
+It changes no function.
+
+- The cause (run 16): synthesis made each lane reset synchronizer's test
+  bypass mux an OA222 whose redundant third term reads the raw lane reset,
+  and the lane's write side uses the synchronized reset in its data logic, so
+  the reset reached the lane's 270 write-side registers through that term.
+  `make eco-eco-new-reset-reach` lists the four cells, one per lane, and
+  nothing else.
+- The fix: a third patch, `eco/lane_reset_mux.patch`, applied by make after
+  the two earlier ones to a copy of 2.0's sources, builds the mux of
+  `tiadc_reset_sync` from one instantiated OA22x2 cell (`u_bypass_mux`)
+  that synthesis keeps. With test_mode low its raw-reset input is held off.
+  On a netlist synthesized from the patched sources, sign-off's crossings
+  passed without the entry before any layout work.
+- The ECO (`build/eco/eco/new/eco/`, `make eco-eco-new-eco-<target>`) swaps
+  cells instead of copying register cones: `flow/eco_swaps.py` finds the gate
+  of 2.0's routed netlist that computes each lane's kept cell's function
+  (the OA222), and the ECO stage puts the kept cell in its place, on its
+  nets. The six other synchronizers pass no raw reset on in 2.0 and keep
+  2.0's gates, so a new layout of 2.1's sources would differ from the ECO's
+  in those six places. Hold repair aims at 2.0's own worst hold slack, so no
+  end that 2.0 accepted is padded again; no hold cell was added.
+- Checks of the layout: the cell count, the clock trees, the capture flops
+  with their clock cells and wires, the lane spread and the abstract equal
+  2.0's; the reset listing finds no data end behind a raw reset in the
+  routed netlist; full equivalence proofs of the synthesized netlist against
+  the patched sources, of the routed netlist against it, and of 2.0's
+  sources against 2.1's netlist (`make eco-eco-new-eco-equivalence-sources`).
+- Sign-off configuration: `signoff/tiadc_corrector_21.toml`, with a
+  `[frozen]` table on 2.0's routed DEF (ports, pins, pin order, outline,
+  placement and clock trees), the four removed gates listed in
+  `signoff/tiadc_corrector_21.removed.toml`, goals set from the swap plan,
+  and 2.0's crossings without the func-mode lane reset entry.
+- Hand-off set: `views/2.1/`. The LEF and pin order are byte for byte
+  2.0's; the timing models are written again from the ECO layout.
+
+Open in 2.1: the items of 2.0 below that concern the layout, and those
+marked release 2.1 among the known weaknesses.
+
 ### Release 2.0
 
 Release 2.0 is commit 1856998. It is release 1.2's design, the patched
@@ -361,7 +405,8 @@ synthesized one, both full proofs in run 15.
   synthesis of 1.2's RTL puts the same term in each lane synchronizer's own
   mux, so in 2.0 the entry covers every lane register behind it (1,096
   crossings). This stands in `signoff/pending` as
-  `release-2.0:lane-reset-waiver` (run 15).
+  `release-2.0:lane-reset-waiver` (run 15). Release 2.1 swaps the four
+  cells for kept OA22 cells and signs off without the entry (runs 16 and 17).
 - Release 1.2: the ECO stage stitches its new scan flops into the chains
   without checking their clock edge against their neighbours' (review finding
   Q6). In this layout none lies between two falling-edge flops, and the scan
@@ -417,9 +462,25 @@ synthesized one, both full proofs in run 15.
   data minus clock by 10 to 17 ps, and the lane spread is 4.5 to 8.2 ps
   against 1.2's 3.1 to 7.3 ps (limit 50 ps). The clock latencies that the
   top sees change with the trees, so the top must take 2.0's timing views.
-- Release 2.0: `scripts/lane_spread.tcl` follows only buffers from a lane
-  pin to its capture flops, and the ECO stage does not free the delay cells,
-  so an ECO on 2.0 would add buffers beside them (review row V7).
+- Release 2.0: `scripts/lane_spread.tcl` followed only buffers from a lane
+  pin to its capture flops, and the ECO stage did not free the delay cells
+  (review row V7). Both are fixed with release 2.1, each with a self-test.
+  On a delay cell or an inverter pair before a capture flop the earlier lane
+  spread script stopped on an empty pin; it never passed such a layout.
+- Release 2.1: a swap release's hold repair aims at the earlier layout's
+  worst hold slack (3.7 ps in 2.0, flow extraction) instead of the stage's
+  10 ps, for the swap's own new paths too (review row W6). The new reset
+  paths have at least 55.4 ps of hold at FF.
+- Release 2.1: only the four lane synchronizers carry the kept cell in the
+  layout; the core, bus and top-level lane synchronizers keep 2.0's AO32 and
+  AO221 gates, which pass no raw reset on (review row W2).
+- Release 2.1: without the consensus term the bypass mux has a static
+  hazard on test_mode: with the port and the second stage both released, a
+  change of test_mode can pulse the lane reset for a gate delay. The lane
+  uses that reset synchronously and the tester switches test_mode with the
+  clocks stopped. This was argued, not simulated.
+- Release 2.1: the reset listing (`scripts/reset_reach.py`) is a project
+  listing for finding the cells; sign-off's `crossings` is the check.
 - The Liberty models leave out exceptions written with `-to` or `-through`,
   so the top must repeat the reset bounds (integration notes).
 - `make final-picture` failed once in run 11 with the layout viewer exiting
@@ -448,26 +509,27 @@ placement: the twice patched sources, synthesis and its equivalence with the
 RTL, placement with its integrity checks, the floorplan and scan target check,
 equivalence of the placed netlist with the synthesized one, the early
 sign-off of the placed design, and the sign-off checks `lock`, `design` and
-`bench` of 2.0's configuration. For release 1.1 it runs the bus-reset case on
+`bench` of 2.0's configuration, and then makes release 2.1's thrice patched
+sources and runs `lock`, `design` and `bench` of 2.1's configuration. For release 1.1 it runs the bus-reset case on
 1.0's and 1.1's RTL and the bus-reset monitor with its self-test, and for
 release 1.2 the core_clk stop case on 1.1's RTL, where it must fail, and on
 1.2's, where it must pass. To keep CI near 20 minutes, release 1.0's
 placement, equivalence of its placed netlist and its early sign-off moved from
 CI to `make signoff`, as did the source checks of 1.1 and 1.2, which cover the
 same design as 2.0's. On a clean clone at 8 threads, with an empty HOME and
-the distribution's Python, all 19 steps passed in 22.3 minutes at commit
-824222b (the release commit 1856998 adds only sign-off figures, which CI does
-not read), with the release build of run 15 and a development sign-off running
-beside it.
+the distribution's Python, all 21 steps passed in 22.0 minutes at commit
+8bc7d50, with a whole development sign-off of 2.1 running beside it (run 17).
 
 `make signoff` rebuilds the routed design and the hand-off views, runs the
 project's target checks (lane spread, clock tree, SLVT share, utilization,
 floorplan, latency, four-state, equivalence of the routed netlist, scan shift
 on the final netlist) and then the whole sign-off, first for release 1.0 and
 then, in `build/eco/`, for the ECO of release 1.1, in `build/eco/eco/`, for
-that of release 1.2 and, in `build/eco/eco/new/`, for release 2.0, whose
-layout it builds beside 1.0's (156.3 minutes from an empty build
-folder at 8 threads with `make -j 4`, run 15). `make layout` builds
+that of release 1.2, in `build/eco/eco/new/`, for release 2.0, whose
+layout it builds beside 1.0's, and in `build/eco/eco/new/eco/` for the ECO of
+release 2.1 (156.3 minutes from an empty build folder at 8 threads with
+`make -j 4` for the first four, run 15). 2.1's synthesis, ECO, reset listing
+and sign-off run there and not in CI. `make layout` builds
 one build folder's layout and runs its checks, and `make signoff-layout`
 signs it off alone. Other targets: `make synth`, `make place`, `make final`,
 `make gds`, `make handoff`, `make check-handoff`, `make release-views` (copies
@@ -488,7 +550,14 @@ release 1.2: `make eco-eco-sources`, `make eco-eco-<target>`,
 (a target of its build folder), `make eco-eco-new-release-views`,
 `make eco-eco-new-abstract-equal` and `make eco-eco-new-hold-buffers`; `make
 hold-breakdown` and `make power-breakdown` in any build folder take the hold
-cells and the power on the workload apart (run 14).
+cells and the power on the workload apart (run 14). For release 2.1:
+`make eco-eco-new-eco-<target>` (a target of its build folder),
+`make eco-eco-new-eco-release-views`, `make eco-eco-new-eco-cones` (the swap
+plan), `make eco-eco-new-eco-holds` with `holds-selftest`,
+`make eco-eco-new-eco-lane-spread-selftest`,
+`make eco-eco-new-eco-equivalence-sources`, and `make reset-reach` and
+`make reset-reach-final` in any build folder (the cells at which a raw reset
+meets data logic).
 
 The project needs the `signoff` command, which is its sign-off, and the
 synthesis, layout, simulation and equivalence tools named in
@@ -510,6 +579,6 @@ and pytest. Build results go to `build/`.
 | `scripts/` | target checks and the CI driver |
 | `tools/` | everything that names a tool: synthesis script, make recipes, versions |
 | `signoff/` | sign-off configuration and the locked limits |
-| `views/` | released hand-off views: abstract LEF, Liberty models at SS and FF, pin order; `views/1.1/`, `views/1.2/` and `views/2.0/` those of the later releases |
-| `eco/` | the patches of releases 1.1 and 1.2, applied by make in turn to copies of the sources |
+| `views/` | released hand-off views: abstract LEF, Liberty models at SS and FF, pin order; `views/1.1/`, `views/1.2/`, `views/2.0/` and `views/2.1/` those of the later releases |
+| `eco/` | the patches of releases 1.1, 1.2 and 2.1, applied by make in turn to copies of the sources |
 | `runs/` | table of runs and run records |

@@ -472,7 +472,8 @@ changes for their effect on 1.0 to 2.0. Rows W1 to W7 give what it found.
      - A swap release's hold margin is the earlier layout's worst hold slack
        (3.7 ps in 2.0), which also applies to the swap's own new paths.
      - risk
-     - Not changed: the new reset paths have at least 55.4 ps of hold at FF.
+     - Not changed: the new reset paths have at least 55.5 ps of hold at FF
+       in the final layout (run 17).
      - sign-off ``slack``
    * - W7
      - The specification had no release 2.1 section, and run 16 had no row in

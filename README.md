@@ -12,7 +12,12 @@ settings.
 
 ![Routed layout, release 2.0 (run 15)](doc/layout_final.png)
 
-Release 2.0 (commit 1856998) is release 1.2's design on a new layout behind
+Release 2.1 is release 2.0's layout with four gates swapped by an ECO: each
+lane reset synchronizer's test bypass mux is now a kept library cell, so no
+raw lane reset reaches a register's data logic in functional mode, and its
+sign-off needs no functional-mode exception for the lane resets. Its
+development build signs off with SIGNOFF PASS (run 17); its release run from a
+clean clone is not yet recorded. Release 2.0 (commit 1856998) is release 1.2's design on a new layout behind
 the same outline, pins and pin order: synthesized, scanned, placed, clocked
 and routed afresh, with SLVT clock buffers and the platform's delay cells free
 for hold repair. It holds 1,770 hold cells where 1.2 holds 3,581, and its
@@ -30,34 +35,41 @@ pass on all four layouts.
 
 ## Targets
 
-Each figure comes from run 15, the release build of commit 1856998, which
-built the layouts of releases 1.0, 1.1 and 1.2 byte for byte as run 13 did
-and then release 2.0's new layout. The last four rows are release 2.0's own
-targets, set against 1.2's figures.
+Each figure of releases 1.0 to 2.0 comes from run 15, the release build of
+commit 1856998, which built the layouts of releases 1.0, 1.1 and 1.2 byte
+for byte as run 13 did and then release 2.0's new layout. Release 2.1's come
+from run 17, its development build and whole sign-off. The rows on hold
+cells, power, the core_clk tree and routed cells are release 2.0's own
+targets, set against 1.2's figures, and 2.1's against 2.0's; the last four
+rows are release 2.1's own.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Made by |
-|---|---|---|---|---|---|---|
-| throughput | 4 samples per core cycle | 4 | 4 | 4 | 4 | bench run `test=workload` |
-| latency, FIFO read to port | at most 18 core cycles | 16 (15 for the first half of an entry) | 16 (15) | 16 (15) | 16 (15) | `make latency` |
-| setup, every mode and corner | 0 ps or better | +33.3 ps worst (func, SS), TNS 0 | +33.1 ps worst (func, SS), TNS 0 | +33.0 ps worst (func, SS), TNS 0 | +29.1 ps worst (func, SS), TNS 0 | sign-off `slack` |
-| hold, every mode and corner | 0 ps or better | +6.5 ps worst (func and shift, FF) | +8.9 ps worst (func and shift, FF) | +7.5 ps worst (func and shift, FF) | +3.8 ps worst (func and shift, FF) | sign-off `slack` |
-| lane spread | 50 ps per lane, SS and FF | 3.3 to 7.1 ps | 3.3 to 7.1 ps | 3.1 to 7.3 ps | 4.5 to 8.2 ps | `make lane-spread` |
-| core_clk tree | insertion 350 ps, skew 80 ps (SS) | 313.9 ps, 72.8 ps | 314.6 ps, 72.8 ps | 319.1 ps, 76.5 ps | 265.2 ps, 63.6 ps | `make clock-tree` |
-| starting utilization | 56% | 55.70% | 1.0's start | 1.0's start | 55.93% | `make check-floorplan` |
-| die area | at most 22,063 um2 | 22,062.6 um2 (210.06 x 105.03 um) | the same | the same | the same | sign-off `goals` |
-| size | about 50,000 placed cells | 48,745 before the clock tree, 53,232 routed, `FIR_TAPS` = 6 | 53,287 routed | 54,335 routed | 51,745 routed | flow log, sign-off `size` |
-| SLVT share | at most 35% of cells | 9.8% | 9.9% | 10.5% | 9.3% | `make slvt-share` |
-| static IR drop | 3% per rail | 0.63% worst rail (estimate) | 0.63% worst rail (estimate) | 0.63% worst rail (estimate) | 0.81% worst rail (estimate) | sign-off `ir` |
-| routing layers | M1 to M7 | signal M2 to M7, grid to M7 | the same | the same | the same | sign-off `routing` |
-| scan | full scan, 8 chains | 10,429 flops, chains of 1,301 to 1,304, shift simulation passes | 10,430 flops, chains of 1,302 to 1,304, passes | 10,483 flops, chains of 1,302 to 1,324, passes | 10,483 flops, chains of 1,306 to 1,311, passes | `make scan-shift` |
-| coverage | 90% lines and branches | 99.3% of lines, 98.9% of branches | 99.3% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches | sign-off `coverage` |
-| mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
-| bench time | 40 s for the 12 runs | 19.8 s | 22.1 s (the bus-reset test grew) | 20.2 s | 22.8 s | sign-off `bench` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks passed, `lock` among them | SIGNOFF PASS with `--release`, 31 passed | SIGNOFF PASS with `--release`, 31 passed | SIGNOFF PASS with `--release`, 31 passed | `make signoff` |
-| hold cells | 2.0: at most 2,000 | 3,730 | 3,569 | 3,581 | 1,770 | `make hold-breakdown`, `make eco-eco-new-hold-buffers` |
-| power on the workload (TT) | 2.0: below 1.2's 90.45 mW | 89.71 mW | 89.74 mW | 90.45 mW | 89.43 mW | sign-off `power`, `goals` |
-| core_clk skew and insertion (SS) | 2.0: at most 70 ps and 319.1 ps | 72.8, 313.9 ps | 72.8, 314.6 ps | 76.5, 319.1 ps | 63.6, 265.2 ps | `make eco-eco-new-clock-tree` |
-| routed cells | 2.0: below 1.2's 54,335 | 53,232 | 53,287 | 54,335 | 51,745 | sign-off `size`, `goals` |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Release 2.1 | Made by |
+|---|---|---|---|---|---|---|---|
+| throughput | 4 samples per core cycle | 4 | 4 | 4 | 4 | 4 | bench run `test=workload` |
+| latency, FIFO read to port | at most 18 core cycles | 16 (15 for the first half of an entry) | 16 (15) | 16 (15) | 16 (15) | 16 (15) | `make latency` |
+| setup, every mode and corner | 0 ps or better | +33.3 ps worst (func, SS), TNS 0 | +33.1 ps worst (func, SS), TNS 0 | +33.0 ps worst (func, SS), TNS 0 | +29.1 ps worst (func, SS), TNS 0 | +29.1 ps worst (func, SS), TNS 0 | sign-off `slack` |
+| hold, every mode and corner | 0 ps or better | +6.5 ps worst (func and shift, FF) | +8.9 ps worst (func and shift, FF) | +7.5 ps worst (func and shift, FF) | +3.8 ps worst (func and shift, FF) | +3.8 ps worst (func and shift, FF) | sign-off `slack` |
+| lane spread | 50 ps per lane, SS and FF | 3.3 to 7.1 ps | 3.3 to 7.1 ps | 3.1 to 7.3 ps | 4.5 to 8.2 ps | 4.5 to 8.2 ps, each lane and corner equal to 2.0's | `make lane-spread` |
+| core_clk tree | insertion 350 ps, skew 80 ps (SS) | 313.9 ps, 72.8 ps | 314.6 ps, 72.8 ps | 319.1 ps, 76.5 ps | 265.2 ps, 63.6 ps | 265.2 ps, 63.6 ps | `make clock-tree` |
+| starting utilization | 56% | 55.70% | 1.0's start | 1.0's start | 55.93% | 2.0's start | `make check-floorplan` |
+| die area | at most 22,063 um2 | 22,062.6 um2 (210.06 x 105.03 um) | the same | the same | the same | the same | sign-off `goals` |
+| size | about 50,000 placed cells | 48,745 before the clock tree, 53,232 routed, `FIR_TAPS` = 6 | 53,287 routed | 54,335 routed | 51,745 routed | 51,745 routed | flow log, sign-off `size` |
+| SLVT share | at most 35% of cells | 9.8% | 9.9% | 10.5% | 9.3% | 9.3% | `make slvt-share` |
+| static IR drop | 3% per rail | 0.63% worst rail (estimate) | 0.63% worst rail (estimate) | 0.63% worst rail (estimate) | 0.81% worst rail (estimate) | 0.81% worst rail (estimate) | sign-off `ir` |
+| routing layers | M1 to M7 | signal M2 to M7, grid to M7 | the same | the same | the same | the same | sign-off `routing` |
+| scan | full scan, 8 chains | 10,429 flops, chains of 1,301 to 1,304, shift simulation passes | 10,430 flops, chains of 1,302 to 1,304, passes | 10,483 flops, chains of 1,302 to 1,324, passes | 10,483 flops, chains of 1,306 to 1,311, passes | 10,483 flops, chains of 1,306 to 1,311 (2.0's), passes | `make scan-shift` |
+| coverage | 90% lines and branches | 99.3% of lines, 98.9% of branches | 99.3% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches | 99.4% of lines, 99.1% of branches | sign-off `coverage` |
+| mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
+| bench time | 40 s for the 12 runs | 19.8 s | 22.1 s (the bus-reset test grew) | 20.2 s | 22.8 s | 20.2 s | sign-off `bench` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks passed, `lock` among them | SIGNOFF PASS with `--release`, 31 passed | SIGNOFF PASS with `--release`, 31 passed | SIGNOFF PASS with `--release`, 31 passed | SIGNOFF PASS, 30 passed (development, run 17) | `make signoff` |
+| hold cells | 2.0: at most 2,000 | 3,730 | 3,569 | 3,581 | 1,770 | 1,770 (2.1: at most 2.0's 1,770) | `make hold-breakdown`, `make eco-eco-new-hold-buffers` |
+| power on the workload (TT) | 2.0: below 1.2's 90.45 mW | 89.71 mW | 89.74 mW | 90.45 mW | 89.43 mW | 89.4306 mW (2.1: at most 2.0's 89.4307 mW) | sign-off `power`, `goals` |
+| core_clk skew and insertion (SS) | 2.0: at most 70 ps and 319.1 ps | 72.8, 313.9 ps | 72.8, 314.6 ps | 76.5, 319.1 ps | 63.6, 265.2 ps | 63.6, 265.2 ps (2.1: within 1 ps of 2.0's) | `make eco-eco-new-clock-tree` |
+| routed cells | 2.0: below 1.2's 54,335 | 53,232 | 53,287 | 54,335 | 51,745 | 51,745 | sign-off `size`, `goals` |
+| func-mode `other` crossing entries | 2.1: none (1.0's shift-mode entry stays) | none | none | one, lane resets into 36 flops | one, lane resets into every lane register (1,096 crossings) | none; crossings 14 of 14 items pass | sign-off `crossings` |
+| ECO cells moved, added, removed | 2.1: 0, at most 24, at most 4 | -- | 0, 755, 700 | 0, 1,532, 484 | -- (new layout) | 0, 4, 4 | sign-off `frozen`, `goals` |
+| ECO nets routed anew | 2.1: at most 112 | -- | 1,856 | 3,495 | -- | 16 | sign-off `frozen`, `goals` |
+| capture clocks and their wires | 2.1: unchanged from 2.0 | -- | -- | flops and clock cells unchanged; wires of 6 of 24 nets moved | -- | 104 flops, 21 clock cells, 25 nets: 0 changed, wires too | `make eco-eco-new-eco-capture-clocks`, `capture-clock-wires` |
 
 The SRAM figures (timing through the macros, their power and the IR drop)
 rest on the kit's typical-only abstract views and are estimates. Run records
@@ -470,7 +482,7 @@ synthesized one, both full proofs in run 15.
 - Release 2.1: a swap release's hold repair aims at the earlier layout's
   worst hold slack (3.7 ps in 2.0, flow extraction) instead of the stage's
   10 ps, for the swap's own new paths too (review row W6). The new reset
-  paths have at least 55.4 ps of hold at FF.
+  paths have at least 55.5 ps of hold at FF (run 17).
 - Release 2.1: only the four lane synchronizers carry the kept cell in the
   layout; the core, bus and top-level lane synchronizers keep 2.0's AO32 and
   AO221 gates, which pass no raw reset on (review row W2).

@@ -439,7 +439,9 @@ changes for their effect on 1.0 to 2.0. Rows W1 to W7 give what it found.
      - fault
      - The kept cell takes the old cell's lower-left corner, must fit its
        footprint, stays fixed through placement, and the stage fails if it
-       has moved at the end.
+       has moved at the end. With the origin put back in a copy of the
+       stage, it stops with "u_lane0.u_reset_sync.u_bypass_mux does not fit
+       the place of _067680_".
      - ECO stage, run 17
    * - W2
      - Only the four lane synchronizers' muxes are swapped; the other six of

@@ -63,6 +63,11 @@ placement and fails if it has moved at the end::
     eco: 18 nets to route
     eco: cells added 4, removed 4, resized 0, moved 0, fillers aside
 
+With the origin put back in a copy of the stage, the new check stops it at
+the first cell::
+
+    Error: eco_origin.tcl, 226 u_lane0.u_reset_sync.u_bypass_mux does not fit the place of _067680_
+
 ``u_lane1.u_reset_sync.u_bypass_mux`` now stands at (97632 7290) FS, where
 ``_051231_`` stood, and so on for each lane; detailed placement moved
 nothing (0.00 um2 movable). The ECO stage took 3.5 minutes.

@@ -414,9 +414,10 @@ their tables differ from 2.0's in small amounts, so the top should take
 
 The function, the port budgets and the exceptions that the top must repeat
 are unchanged. With test_mode at 0 each lane reset port now reaches only the
-clear pins of its two reset synchronizers and a held input of the kept cell,
-which the top's functional timing blocks by the same case analysis on
-test_mode.
+clear pins of its two reset synchronizers and one input of each of their
+bypass muxes (the kept cell in the lane, 2.0's AO32 in the core side), which
+test_mode holds off, so the top's functional timing blocks them by the same
+case analysis.
 
 The checks of ``make handoff`` (and ``make check-handoff``) are:
 

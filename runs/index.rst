@@ -34,6 +34,8 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
        trial netlist (h)           (h)
 17     release 2.1, cell swap ECO  sign-off     +29.1     0         +3.8       0         0      8,216        51,745
        on 2.0, development (i)
+18     release 2.1, with 1.0 to    sign-off     +29.1     0         +3.8       0         0      8,216        51,745
+       2.0, --release (j)
 =====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
@@ -52,6 +54,8 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
     synthesized from 2.1's sources; cells of that netlist.
 (i) A whole development sign-off of the ECO layout, which recorded 2.1's
     figures in ``signoff.csv``.
+(j) The same build signed off releases 1.0 to 2.0 again, with run 15's
+    figures; the row gives release 2.1's.
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_committed_flow.rst``,
@@ -60,7 +64,7 @@ Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``10_clean_rebuild.rst``, ``11_release.rst``, ``12_release_1_1.rst``,
 ``13_release_1_2.rst``, ``14_measurement_1_2.rst``,
 ``15_release_2_0.rst``, ``16_lane_reset_cause.rst``,
-``17_release_2_1_eco.rst``. Runs 05 to 13, 15 and 17 give
+``17_release_2_1_eco.rst``, ``18_release_2_1.rst``. Runs 05 to 13, 15, 17 and 18 give
 sign-off's figures with extracted parasitics. The DRC column of runs 05, 06 and 08 to 13
 counts judged markers (about
 24,000 more lie in rules that stock blocks break too), and that of run 07

@@ -12,12 +12,11 @@ settings.
 
 ![Routed layout, release 2.0 (run 15)](doc/layout_final.png)
 
-Release 2.1 is release 2.0's layout with four gates swapped by an ECO: each
-lane reset synchronizer's test bypass mux is now a kept library cell, so no
-raw lane reset reaches a register's data logic in functional mode, and its
-sign-off needs no functional-mode exception for the lane resets. Its
-development build signs off with SIGNOFF PASS (run 17); its release run from a
-clean clone is not yet recorded. Release 2.0 (commit 1856998) is release 1.2's design on a new layout behind
+Release 2.1 (commit 86c12fa) is release 2.0's layout with four gates swapped
+by an ECO: each lane reset synchronizer's test bypass mux is now a kept
+library cell, so no raw lane reset reaches a register's data logic in
+functional mode, and its sign-off needs no functional-mode exception for the
+lane resets. Release 2.0 (commit 1856998) is release 1.2's design on a new layout behind
 the same outline, pins and pin order: synthesized, scanned, placed, clocked
 and routed afresh, with SLVT clock buffers and the platform's delay cells free
 for hold repair. It holds 1,770 hold cells where 1.2 holds 3,581, and its
@@ -28,17 +27,19 @@ while the lanes run ends alignment instead of sending overwritten or
 out-of-step frames. Release 1.1 (commit 97ad9c1) is release 1.0 (commit
 d75eda3) with the first: a bus reset also resets the core side of the bus
 handshakes, so core_clk may stop and restart at any time around it. Run 15
-built all four releases from a clean clone into an empty build folder with one
-`make signoff SIGNOFF_ARGS=--release`, and each gives SIGNOFF PASS under the
-release bars at both corners in both modes. The project's own target checks
-pass on all four layouts.
+built the first four releases from a clean clone into an empty build folder
+with one `make signoff SIGNOFF_ARGS=--release`, and run 18 built all five
+the same way. Each gives SIGNOFF PASS under the release bars at both corners
+in both modes, and the project's own target checks pass on every layout.
 
 ## Targets
 
 Each figure of releases 1.0 to 2.0 comes from run 15, the release build of
 commit 1856998, which built the layouts of releases 1.0, 1.1 and 1.2 byte
 for byte as run 13 did and then release 2.0's new layout. Release 2.1's come
-from run 17, its development build and whole sign-off. The rows on hold
+from run 17, its development build and whole sign-off, and run 18, the
+release build of commit 86c12fa, gave the same figures and the same four
+earlier layouts byte for byte. The rows on hold
 cells, power, the core_clk tree and routed cells are release 2.0's own
 targets, set against 1.2's figures, and 2.1's against 2.0's; the last four
 rows are release 2.1's own.
@@ -61,7 +62,7 @@ rows are release 2.1's own.
 | coverage | 90% lines and branches | 99.3% of lines, 98.9% of branches | 99.3% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches | 99.4% of lines, 98.9% of branches | 99.4% of lines, 99.1% of branches | sign-off `coverage` |
 | mutants | 85% of all, 70% in control | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off `mutants` |
 | bench time | 40 s for the 12 runs | 19.8 s | 22.1 s (the bus-reset test grew) | 20.2 s | 22.8 s | 20.2 s | sign-off `bench` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks passed, `lock` among them | SIGNOFF PASS with `--release`, 31 passed | SIGNOFF PASS with `--release`, 31 passed | SIGNOFF PASS with `--release`, 31 passed | SIGNOFF PASS, 30 passed (development, run 17) | `make signoff` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 checks passed, `lock` among them | SIGNOFF PASS with `--release`, 31 passed | SIGNOFF PASS with `--release`, 31 passed | SIGNOFF PASS with `--release`, 31 passed | SIGNOFF PASS with `--release`, 31 passed (run 18) | `make signoff` |
 | hold cells | 2.0: at most 2,000 | 3,730 | 3,569 | 3,581 | 1,770 | 1,770 (2.1: at most 2.0's 1,770) | `make hold-breakdown`, `make eco-eco-new-hold-buffers` |
 | power on the workload (TT) | 2.0: below 1.2's 90.45 mW | 89.71 mW | 89.74 mW | 90.45 mW | 89.43 mW | 89.4306 mW (2.1: at most 2.0's 89.4307 mW) | sign-off `power`, `goals` |
 | core_clk skew and insertion (SS) | 2.0: at most 70 ps and 319.1 ps | 72.8, 313.9 ps | 72.8, 314.6 ps | 76.5, 319.1 ps | 63.6, 265.2 ps | 63.6, 265.2 ps (2.1: within 1 ps of 2.0's) | `make eco-eco-new-clock-tree` |
@@ -81,10 +82,10 @@ digit.
 
 ### Release 2.1
 
-Release 2.1 is release 2.0's routed layout with four gates swapped by an ECO,
-so that no raw lane reset reaches a register's data logic in functional mode
-and its sign-off configuration needs no func-mode `other` crossing entry.
-It changes no function.
+Release 2.1 is commit 86c12fa. It is release 2.0's routed layout with four
+gates swapped by an ECO, so that no raw lane reset reaches a register's data
+logic in functional mode and its sign-off configuration needs no func-mode
+`other` crossing entry. It changes no function.
 
 - The cause (run 16): synthesis made each lane reset synchronizer's test
   bypass mux an OA222 whose redundant third term reads the raw lane reset,
@@ -119,6 +120,11 @@ It changes no function.
   and 2.0's crossings without the func-mode lane reset entry.
 - Hand-off set: `views/2.1/`. The LEF and pin order are byte for byte
   2.0's; the timing models are written again from the ECO layout.
+- Run 18 built all five releases from a clean clone of 86c12fa into an empty
+  build folder beside the locked limits with `make -j 4 signoff
+  SIGNOFF_ARGS=--release THREADS=8` (208.5 minutes). Each gave
+  SIGNOFF PASS, 2.1 with `SIGNOFF PASS tiadc_corrector_21: 31 passed; not applicable: antenna, levels, faults`,
+  and the 1.0, 1.1, 1.2 and 2.0 layouts are byte for byte run 15's.
 
 Open in 2.1: the items of 2.0 below that concern the layout, and those
 marked release 2.1 among the known weaknesses.
@@ -539,8 +545,8 @@ on the final netlist) and then the whole sign-off, first for release 1.0 and
 then, in `build/eco/`, for the ECO of release 1.1, in `build/eco/eco/`, for
 that of release 1.2, in `build/eco/eco/new/`, for release 2.0, whose
 layout it builds beside 1.0's, and in `build/eco/eco/new/eco/` for the ECO of
-release 2.1 (156.3 minutes from an empty build folder at 8 threads with
-`make -j 4` for the first four, run 15). 2.1's synthesis, ECO, reset listing
+release 2.1 (208.5 minutes from an empty build folder at 8 threads with
+`make -j 4`, run 18). 2.1's synthesis, ECO, reset listing
 and sign-off run there and not in CI. `make layout` builds
 one build folder's layout and runs its checks, and `make signoff-layout`
 signs it off alone. Other targets: `make synth`, `make place`, `make final`,

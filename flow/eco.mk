@@ -118,14 +118,14 @@ eco-release-views: $(ECO_PATCHED)
 	+$(ECO_MAKE) release-views
 	cp $(ECO_DIR)/backend/eco_removed.toml $(ECO_SIGNOFF_CONFIG:.toml=.removed.toml)
 
-# The whole sign-off: this release's layout, then each release after it.
-# Release 2.0's layout needs only the patched sources, so the first release
-# builds it beside its own, and only the sign-offs follow one another.
-signoff: signoff-layout $(ECO_PATCHED) $(if $(filter 1.0,$(RELEASE)),eco-eco-new-layout)
-	+$(ECO_MAKE) signoff
+# Every release's sign-off: this release's layout, then each release after
+# it. Release 2.0's layout needs only the patched sources, so the first
+# release builds it beside its own, and only the sign-offs follow one another.
+signoff-chain: signoff-layout $(ECO_PATCHED) $(if $(filter 1.0,$(RELEASE)),eco-eco-new-layout)
+	+$(ECO_MAKE) signoff-chain
 else
-signoff: signoff-layout
-	$(if $(NEW_LAYOUT),+$(NEW_MAKE) signoff)
+signoff-chain: signoff-layout
+	$(if $(NEW_LAYOUT),+$(NEW_MAKE) signoff-chain)
 endif
 
 ifeq ($(RELEASE),1.0)

@@ -58,10 +58,12 @@ fir-sweep: $(FIR_TAPS_RANGE:%=$(SWEEP_DIR)/taps%/results.txt)
 # A stage's stamp holds the sha256 of its inputs and of its command, and is
 # rewritten only when they change. A checkout or a touch that keeps the
 # content then redoes nothing.
+# The new stamp is written under a name of its own shell, so that makes
+# running side by side in CI can check one stamp at the same time.
 define update_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(1)' | sha256sum; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(filter-out FORCE,$^); echo '$(1)' | sha256sum; } > $$new; \
+	  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 FORCE:

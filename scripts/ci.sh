@@ -1,65 +1,118 @@
 #!/usr/bin/env bash
-# Runs each integration step in turn and counts passes and failures
+# Runs the integration steps in lanes side by side and counts passes and failures
 set -u
 
 threads=${THREADS:-8}
-passed=0
-failed=0
-failures=()
+log_dir=build/ci
+order=()
 
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+ci_start=$SECONDS
+
+# One step: its log and result go to files, printed in order at the end
 run_step() {
   local name=$1
   shift
-  echo "=== $name: $*"
   local start=$SECONDS
-  if "$@"; then
+  {
+    echo "=== $name: $*"
+    "$@"
+  } > "$log_dir/$name.log" 2>&1
+  local status=$?
+  echo "$status $((start - ci_start)) $((SECONDS - start))" > "$log_dir/$name.result"
+}
+
+step_names() {
+  order+=("$@")
+}
+
+# Patched copies first
+# Every lane below reads them, and a copy is written by one make only.
+step_names eco-sources eco12-sources eco21-sources
+run_step eco-sources make eco-sources
+run_step eco12-sources make eco-eco-sources
+run_step eco21-sources make eco-eco-new-eco-sources
+
+# Release 1.0's sources with mutants and coverage
+step_names signoff-sources
+lane_sources() {
+  run_step signoff-sources make signoff-ci THREADS=$threads
+}
+
+# Release 2.0's flow through placement, on the twice patched sources
+# The early sign-off and the placed netlist's proof both wait for placement.
+step_names synthesis equivalence-synth place floorplan-targets equivalence-place signoff-early
+lane_flow() {
+  run_step synthesis make eco-eco-new-synth THREADS=$threads
+  run_step equivalence-synth make eco-eco-new-equivalence THREADS=$threads &
+  {
+    run_step place make eco-eco-new-place THREADS=$threads
+    run_step floorplan-targets make eco-eco-new-check-floorplan THREADS=$threads
+    run_step equivalence-place make eco-eco-new-equivalence-place THREADS=$threads &
+    run_step signoff-early make eco-eco-new-early-place THREADS=$threads
+    wait
+  } &
+  wait
+}
+
+# Sign-off checks of the sources of releases 2.0 and 2.1
+step_names signoff-20-sources signoff-21-sources
+lane_releases() {
+  run_step signoff-20-sources make eco-eco-new-signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench THREADS=$threads
+  run_step signoff-21-sources make eco-eco-new-eco-signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench THREADS=$threads
+}
+
+# Model, project simulations and the failing cases of 1.1 and 1.2
+step_names model latency latency-selftest xcheck xcheck-selftest bus-reset-case bus-reset-monitor \
+  bus-reset-monitor-selftest core-clk-stop-case
+lane_simulations() {
+  run_step model make model-check
+  run_step latency make latency
+  run_step latency-selftest make latency-selftest
+  run_step xcheck make xcheck
+  run_step xcheck-selftest make xcheck-selftest
+  run_step bus-reset-case make bus-reset-case
+  run_step bus-reset-monitor make bus-reset-monitor
+  run_step bus-reset-monitor-selftest make bus-reset-monitor-selftest
+  run_step core-clk-stop-case make core-clk-stop-case
+}
+
+lane_sources &
+lane_flow &
+lane_releases &
+lane_simulations &
+wait
+
+# Logs and results in order
+passed=0
+failed=0
+failures=()
+for name in "${order[@]}"; do
+  cat "$log_dir/$name.log"
+  if [ ! -f "$log_dir/$name.result" ]; then
+    echo "=== $name: FAILED, no result"
+    failed=$((failed + 1))
+    failures+=("$name")
+    continue
+  fi
+  read -r status offset duration < "$log_dir/$name.result"
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "=== $name: passed in $((SECONDS - start)) s"
+    echo "=== $name: passed in $duration s, started at $offset s"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "=== $name: FAILED in $((SECONDS - start)) s"
+    echo "=== $name: FAILED in $duration s, started at $offset s"
   fi
-}
+done
 
-# Sources
-run_step model make model-check
-run_step signoff-sources make signoff-ci THREADS=$threads
-
-# Project simulations and their self-tests
-run_step latency make latency
-run_step latency-selftest make latency-selftest
-run_step xcheck make xcheck
-run_step xcheck-selftest make xcheck-selftest
-
-# Release 2.0's flow through placement, on the twice patched sources. Release
-# 1.0's placement and its early sign-off moved to make signoff, which builds
-# every release.
-run_step eco12-sources make eco-eco-sources
-run_step synthesis make eco-eco-new-synth THREADS=$threads
-run_step equivalence-synth make eco-eco-new-equivalence THREADS=$threads
-run_step place make eco-eco-new-place THREADS=$threads
-run_step floorplan-targets make eco-eco-new-check-floorplan THREADS=$threads
-run_step equivalence-place make eco-eco-new-equivalence-place THREADS=$threads
-run_step signoff-early make eco-eco-new-early-place THREADS=$threads
-run_step signoff-20-sources make eco-eco-new-signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench THREADS=$threads
-
-# Release 2.1: the thrice patched sources and their sign-off checks. Its
-# synthesis, ECO and the reset listing run in make signoff.
-run_step eco21-sources make eco-eco-new-eco-sources
-run_step signoff-21-sources make eco-eco-new-eco-signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench THREADS=$threads
-
-# Release 1.1: the patched sources, and the bus-reset case on 1.0's and
-# 1.1's RTL with its monitor. The sign-off checks of 1.1's sources moved to
-# make signoff, where the whole sign-off of 1.1 runs them.
-run_step eco-sources make eco-sources
-run_step bus-reset-case make bus-reset-case
-run_step bus-reset-monitor make bus-reset-monitor
-run_step bus-reset-monitor-selftest make bus-reset-monitor-selftest
-
-# Release 1.2: the core_clk stop case on 1.1's and 1.2's RTL. The sign-off
-# checks of 1.2's sources moved to make signoff.
-run_step core-clk-stop-case make core-clk-stop-case
+echo "step times (s):"
+for name in "${order[@]}"; do
+  [ -f "$log_dir/$name.result" ] && printf '  %-28s %5s from %5s\n' "$name" \
+    "$(cut -d' ' -f3 "$log_dir/$name.result")" "$(cut -d' ' -f2 "$log_dir/$name.result")"
+done
+echo "wall time: $((SECONDS - ci_start)) s"
 
 if [ ${#failures[@]} -gt 0 ]; then
   echo "failed steps: ${failures[*]}"

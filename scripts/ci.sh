@@ -58,8 +58,11 @@ lane_flow() {
 
 # Sign-off checks of the sources of releases 2.0 and 2.1
 step_names signoff-20-sources signoff-21-sources
-lane_releases() {
+lane_release_20() {
   run_step signoff-20-sources make eco-eco-new-signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench THREADS=$threads
+}
+
+lane_release_21() {
   run_step signoff-21-sources make eco-eco-new-eco-signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench THREADS=$threads
 }
 
@@ -80,7 +83,8 @@ lane_simulations() {
 
 lane_sources &
 lane_flow &
-lane_releases &
+lane_release_20 &
+lane_release_21 &
 lane_simulations &
 wait
 

@@ -383,8 +383,8 @@ and 1.2 with the new scripts. Rows V1 to V7 give what it found.
        92.2 ps at SS). Its start file is 1.2's routed DEF, a build result.
      - note
      - The integration notes give 2.0's insertion delays, and the top must
-       take 2.0's timing views. ``make signoff`` builds 1.2 before it signs
-       off 2.0.
+       take 2.0's timing views. ``make signoff-all`` builds 1.2 before it
+       signs off 2.0.
      - integration notes, "Release 2.0"
    * - V6
      - The delay cells that hold repair may now use are about 2.7 times as

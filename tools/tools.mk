@@ -161,5 +161,8 @@ XCHECK_SELFTEST_SIM = $(XCHECK_SIM) +skip_core_reset
 # The testbench, one case at a time
 BENCH_SIM = $(POPPY) sim --threads 2 --build-threads 2 --timescale 1ns/1ps --top tiadc_tb
 
+# A review case, its own top, with the cases' folder for their shared part
+CASE_SIM = $(POPPY) sim --threads 2 --build-threads 2 --timescale 1ns/1ps +incdir+tests/cases --top
+
 # Scan shift simulation on a netlist, the PDK's cells without their timing
 SCAN_SIM = $(PROJECT_SIM) -nospecify --top tiadc_scan_shift_tb

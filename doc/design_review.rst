@@ -483,3 +483,121 @@ changes for their effect on 1.0 to 2.0. Rows W1 to W7 give what it found.
      - note
      - Both added.
      - ``doc/plan.rst``, ``runs/index.rst``
+
+Functional review of release 2.1
+--------------------------------
+
+Release 2.1's patched sources were reviewed for function from the
+requirements, the specification and the interface alone, by reading for
+about half an hour and then running short case benches that drive only the
+ports. The review began with each reset alone in mid-traffic and the first
+access after it, and went on to clock stops, ``test_mode`` and ``scan_en``,
+requests that meet on one resource, and the bus slave's error answers and
+timeout. It stopped at five faults, rows X1 to X5. None is fixed in 2.1,
+since a fix is a release of its own. Each case stays in ``tests/cases/``
+and runs with ``make review-case-<name>`` (``make -k review-cases`` for all
+five), outside CI, and each stands in ``signoff/pending`` with its figure.
+Every case fails on the sources of 2.1 and of 1.1 and 1.2 (so 2.0). On
+1.0's RTL X1, X2 and X5 fail, and X3 and X4 do not build, because they
+watch a settings signal that the 1.1 patch added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Lane 1 is reset and its markers come at entry 112. Lane 2 is reset
+       at entry 113, and new markers come on all four lanes at entry 118,
+       as the converter must send them. A lane reset clears only its own
+       reader, so lanes 0, 1 and 3 hold the old markers and overflow while
+       they wait, and the overflow flush moves the readers past the new
+       markers. 1,000 core cycles after the second markers STATUS[0] reads
+       0, ``ddc_valid`` never rose, and EVENTS[8:1] holds FIFO errors on
+       lanes 0 to 3. The specification (Lane alignment, Resets) says that
+       alignment needs new markers on all four lanes after a lane reset,
+       and the interface (Accesses across resets) names no FIFO error for
+       a lane reset. With lane 2's reset 1 entry before to 1 entry after
+       the first markers the lanes never realign; at 2 to 5 entries after,
+       they realign with spurious overflow events on lanes 0 and 1.
+     - fault
+     - Not fixed in 2.1.
+     - ``make review-case-lane_reset_during_marker_search``
+   * - X2
+     - GAIN_0 is rewritten with its own value while a block is processed.
+       The block is not discarded (EVENTS[15] 0, EVENTS[13] 1, BLOCKS 1),
+       where the same write to GAIN_1 discards it. The estimator sees a bus
+       write through ``corr_bus_write``, which leaves out GAIN_0, or through
+       a change of ``gain[0]``. The interface (Collisions and ordering) and
+       the specification (Estimator, lane 0's gain included) say that the
+       block is discarded. By reading, such a write during a decision does
+       not cancel that decision's steps either.
+     - fault
+     - Not fixed in 2.1.
+     - ``make review-case-gain0_write_keeps_block``
+   * - X3
+     - An offset step size of 4 is changed to 0 by a bus write that reaches
+       the core while a decision runs. The decision commits steps of the
+       new size (offsets -1, 1, 1, -1 instead of steps of 16), because
+       ``tiadc_est_step`` reads the settings live through its 35-cycle
+       decision. The interface (Collisions and ordering) says that a new
+       step size, dead band or enable applies from the next decision. By
+       reading, the same holds for the gain and delay shifts and for
+       ``est_enable``, whose fall at the commit cancels a decision that
+       began enabled.
+     - fault
+     - Not fixed in 2.1.
+     - ``make review-case-step_size_mid_decision``
+   * - X4
+     - ``est_enable`` falls 43 ns before a block's store completes. The
+       slot is written, the block is counted and block done is raised
+       (EVENTS[13] 1, BLOCKS 1, one valid slot). The specification
+       (Estimator) discards a block if ``est_enable`` falls before it is
+       stored, and the case reads that as before the store completes. The
+       RTL checks only for a bus write in its store state, and its comment
+       reads the rule as before the store starts, so the rule needs a
+       ruling first. By reading, a loss of alignment during the store is
+       not caught either.
+     - fault
+     - Not fixed in 2.1.
+     - ``make review-case-enable_fall_during_store``
+   * - X5
+     - A capture requested before the lanes align leaves no trace: SNAP_CTRL
+       reads 0 (not busy, no snapshot) 1.9 us after alignment, and no
+       event is set. ``tiadc_snapshot`` starts only if ``aligned`` is high
+       when the request arrives. The specification (Snapshot buffer) starts
+       a capture at the first aligned frame after the request, and the
+       interface (SNAP_CTRL) gives no case in which a request is dropped,
+       other than one while a capture is busy.
+     - fault
+     - Not fixed in 2.1. If the intent is to ignore such a request, the
+       interface must say so.
+     - ``make review-case-capture_request_before_alignment``
+
+The review found no fault in what else it ran on scratch benches that are
+not kept: transfer sizes 0, 1 and 3 to 7 and misaligned addresses get a
+two-cycle ERROR; eight unmapped addresses read 0 with OKAY and ignore
+writes; writes to the read-only registers get OKAY with no effect; a core
+write in the first cycle after a one-cycle ``hresetn`` pulse is carried
+out; with ``core_rst_n`` held a core access gets ERROR and BUS_STATUS[0] is
+set, and a write in the first cycle after the release is carried out; with
+core_clk stopped a core access gets ERROR after 128 waiting cycles and the
+next one at once, and BUS_STATUS[1] clears after the restart; a snapshot
+read of the macro being written waited about 62 hclk cycles, one of another
+macro was prompt, and a request while busy was ignored; the project's
+four-state run was clean. By reading it found no fault in the 512-cycle
+bound of an abandoned snapshot read against the timeout, an ``hresetn``
+pulse between hclk edges, the bus reset's gating of every core-side effect,
+a correction write against a step in the same or the previous cycle, a
+statistics clear or bus read against a store, and the truth table of 2.1's
+bypass mux against 2.0's. ``test_mode`` and ``scan_en`` are held at 0 in
+functional operation by the integration notes, so no functional outcome of
+their change is specified. Stops of hclk and the forwarded clocks were not
+simulated. Two points were noted without a case: after ``hresetn``,
+``irq`` can stay high for about one settings round trip while IRQ_ENABLE
+already reads 0, and the interface does not list an EVENTS clear against a
+new event in the same cycle (the RTL lets the new event win).

@@ -818,3 +818,27 @@ Release 2.1
 * The Liberty models of 2.1 are written again from the ECO layout's
   extraction and differ from 2.0's in small amounts, while the LEF and pin
   order are byte for byte 2.0's (run 17).
+
+Functional review of release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five faults that the functional review of 2.1 showed, each with a case in
+``tests/cases/`` (``make review-case-<name>``, outside CI) and a row in
+``signoff/pending``. None is fixed in 2.1. Each case fails on the sources
+of 1.1, 1.2 (so 2.0) and 2.1, and X1, X2 and X5 also on 1.0's, where X3 and
+X4 do not build.
+
+* A lane reset 1 entry before to 1 entry after another lane's markers
+  leaves the lanes unaligned until a further reset: the other lanes hold the
+  old markers, overflow, and their flush passes the new markers (review row
+  X1).
+* A bus write of GAIN_0 during a block's processing does not discard the
+  block, and by reading does not cancel a decision's steps (review row X2).
+* A step size, shift or enable written while a decision runs changes that
+  decision instead of the next one (releases 1.1 to 2.1 shown; review row
+  X3).
+* ``est_enable`` falling during a block's store keeps the block; the
+  specification's "before it is stored" needs a ruling (releases 1.1 to 2.1
+  shown; review row X4).
+* A capture requested before the lanes align is dropped without a trace
+  (review row X5).

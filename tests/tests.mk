@@ -40,3 +40,26 @@ xcheck-selftest:
 	@grep -m 3 "is unknown" $(SIM_DIR)/xcheck/selftest.log \
 	  || { echo "four-state self-test failed for another reason"; tail -20 $(SIM_DIR)/xcheck/selftest.log; exit 1; }
 	@echo "four-state self-test failed as it should"
+
+# Failing cases of the functional review of release 2.1
+# Each runs on 2.1's patched sources and fails there until a release fixes
+# it, so none is in CI. make -k review-cases runs them all.
+ifeq ($(RELEASE),1.0)
+REVIEW_CASES := lane_reset_during_marker_search gain0_write_keeps_block step_size_mid_decision \
+  enable_fall_during_store capture_request_before_alignment
+REVIEW_CASE_DIR := $(BUILD)/review_cases
+REVIEW_DESIGN := $(BUILD)/eco/eco/new/eco/design.json
+REVIEW_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVIEW_DESIGN)"))["files"]))')
+
+.PHONY: review-cases $(REVIEW_CASES:%=review-case-%)
+
+review-cases: $(REVIEW_CASES:%=review-case-%)
+
+$(REVIEW_CASES:%=review-case-%): review-case-%: eco-eco-new-eco-sources
+	@mkdir -p $(REVIEW_CASE_DIR)
+	@$(CASE_SIM) tiadc_case_$* $(SIM_MODELS) $(REVIEW_RTL_FILES) tests/cases/tiadc_case_$*.sv \
+	  > $(REVIEW_CASE_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -h "^CASE" $(REVIEW_CASE_DIR)/$*.log | sed 's/^/$*: /'; \
+	  if [ $$status -eq 0 ] && grep -q "^CASE PASS" $(REVIEW_CASE_DIR)/$*.log; then exit 0; fi; \
+	  grep -q "^CASE" $(REVIEW_CASE_DIR)/$*.log || tail -5 $(REVIEW_CASE_DIR)/$*.log; exit 1
+endif

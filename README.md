@@ -59,8 +59,12 @@ clone of commit 86c12fa in run 18, with every project check of its layout.
 Run 19 repeated it with today's `make signoff`, which builds 2.1 alone (see
 Building and testing). `signoff/pending` holds
 `release-2.0:lane-reset-waiver`, a missed target of release 2.0 alone that
-2.1 closes, and the failing cases of the functional review of 2.1 (review
-rows X1 onwards), which are not fixed in 2.1. What stays open is listed in
+2.1 closes, and the five faults that the functional review of 2.1 showed
+(review rows X1 to X5, each with a failing case, `make -k review-cases`):
+a lane reset just after another lane's markers leaves the lanes unaligned, a
+GAIN_0 write keeps a block, a step size written during a decision changes
+it, an enable that falls during a store keeps the block, and a capture asked
+for before alignment is dropped. None is fixed in 2.1. What stays open is listed in
 [doc/releases.rst](doc/releases.rst), section "Known weaknesses and open
 items". The main items: SRAM figures are estimates, a bus snapshot read after
 a bus reset can wait up to 512 core cycles, a core_clk stop under 16 cycles

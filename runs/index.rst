@@ -29,13 +29,18 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
 14     release 1.2 measured: hold  sign-off     +33.0     0         +7.5       0         0      8,474        54,335
        buffers, power (f)          power (f)
 15     release 2.0, new layout of  sign-off     +29.1     0         +3.8       0         0      8,216        51,745
-       1.2's design, --release (g)
+       1.2's design, --release
+       (g)
 16     lane reset cause, 2.1's     crossings    --        --        --         --        --     --           44,809
        trial netlist (h)           (h)
 17     release 2.1, cell swap ECO  sign-off     +29.1     0         +3.8       0         0      8,216        51,745
        on 2.0, development (i)
 18     release 2.1, with 1.0 to    sign-off     +29.1     0         +3.8       0         0      8,216        51,745
        2.0, --release (j)
+19     release 2.1 alone, make     sign-off     +29.1     0         +3.8       0         0      8,216        51,745
+       signoff, --release (k)
+20     CI in lanes, step times     placement    --        --        --         --        --     --           --
+       (l)                         (l)
 =====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
@@ -56,6 +61,10 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
     figures in ``signoff.csv``.
 (j) The same build signed off releases 1.0 to 2.0 again, with run 15's
     figures; the row gives release 2.1's.
+(k) Release 2.1 built from 1.2's patched sources through 2.0's layout and
+    signed off alone; its final DEF is run 18's.
+(l) CI's steps timed before and after they run in lanes; the flow stops
+    after placement, and its figures were not taken.
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_committed_flow.rst``,
@@ -64,7 +73,8 @@ Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``10_clean_rebuild.rst``, ``11_release.rst``, ``12_release_1_1.rst``,
 ``13_release_1_2.rst``, ``14_measurement_1_2.rst``,
 ``15_release_2_0.rst``, ``16_lane_reset_cause.rst``,
-``17_release_2_1_eco.rst``, ``18_release_2_1.rst``. Runs 05 to 13, 15, 17 and 18 give
+``17_release_2_1_eco.rst``, ``18_release_2_1.rst``,
+``19_signoff_2_1.rst``, ``20_ci_lanes.rst``. Runs 05 to 13, 15 and 17 to 19 give
 sign-off's figures with extracted parasitics. The DRC column of runs 05, 06 and 08 to 13
 counts judged markers (about
 24,000 more lie in rules that stock blocks break too), and that of run 07

@@ -54,60 +54,42 @@ The make targets run in 2.1's build folder as `make eco-eco-new-eco-<target>`.
 ## Sign-off status
 
 Release 2.1 is signed off: `SIGNOFF PASS tiadc_corrector_21: 31 passed; not
-applicable: antenna, levels, faults` under the release bars, from a clean
-clone of commit 86c12fa in run 18, with every project check of its layout.
-Run 19 repeated it with today's `make signoff`, which builds 2.1 alone (see
-Building and testing). `signoff/pending` holds
+applicable: antenna, levels, faults` under the release bars, with every
+project check of its layout, from a clean clone of commit 86c12fa in run 18
+and again with today's `make signoff` in run 19. `signoff/pending` holds
 `release-2.0:lane-reset-waiver`, a missed target of release 2.0 alone that
 2.1 closes, and the five faults that the functional review of 2.1 showed
-(review rows X1 to X5, each with a failing case, `make -k review-cases`):
-a lane reset just after another lane's markers leaves the lanes unaligned, a
+(review rows X1 to X5, each with a failing case, `make -k review-cases`): a
+lane reset just after another lane's markers leaves the lanes unaligned, a
 GAIN_0 write keeps a block, a step size written during a decision changes
 it, an enable that falls during a store keeps the block, and a capture asked
-for before alignment is dropped. None is fixed in 2.1. What stays open is listed in
-[doc/releases.rst](doc/releases.rst), section "Known weaknesses and open
-items". The main items: SRAM figures are estimates, a bus snapshot read after
-a bus reset can wait up to 512 core cycles, a core_clk stop under 16 cycles
-may add latency until the next reset, the hold margins of the delay cells
-were not derived again, and 2.1's hold margin for its swapped cells is
-2.0's worst hold slack (3.7 ps).
+for before alignment is dropped. None is fixed in 2.1. Among the other open
+items are the SRAM figures, which are estimates, a bus snapshot read after a
+bus reset that can wait up to 512 core cycles, a core_clk stop under 16
+cycles that may add latency until the next reset, and the hold margins of
+the delay cells, which were not derived again. The full list is in
+[doc/releases.rst](doc/releases.rst), "Known weaknesses and open items".
 
 ## Building and testing
 
-The test command is `make ci` (`.ci/run` installs what it needs and calls
-it). It makes the patched sources of releases 1.1, 1.2 and 2.1, and runs in
-four lanes side by side: the sign-off checks of release 1.0's sources
-(`lock`, `design`, `bench`, `mutants`, `coverage`); release 2.0's flow
-through placement (synthesis and its equivalence proof, placement with its
-integrity checks, the floorplan and scan target check, the placed netlist's
-proof and the early sign-off of the placed design); `lock`, `design` and
-`bench` of releases 2.0 and 2.1; and the reference model's tests, the
-latency and four-state simulations with their self-tests, and the failing
-cases of releases 1.1 and 1.2. Run 20 records its step times.
+| Command | What it does | Time |
+|---|---|---|
+| `make ci` | the test command (`.ci/run` installs what it needs and calls it): release 1.0's sign-off checks on sources with mutants and coverage, release 2.0's flow through placement with its proofs, floorplan and scan check and early sign-off, `lock`, `design` and `bench` of 2.0 and 2.1, the model, the latency and four-state runs and the failing cases of 1.1 and 1.2, in five lanes side by side | 6.6 min (run 20) |
+| `make signoff` | release 2.1 from 1.2's patched sources through 2.0's layout and 2.1's ECO, every project check of 2.1's layout, 2.1's sign-off, and its final DEF against run 18's | 50.8 min (run 19) |
+| `make signoff-all` | every release from 1.0 to 2.1, each with its checks and sign-off, and the five final DEFs against run 18's | 208.5 min in run 18, as `make signoff` at 86c12fa; at HEAD not yet run |
+| `make -k review-cases` | the five failing cases of the review of 2.1, outside CI | seconds |
 
-`make signoff` builds release 2.1 and what it is made of: 1.2's patched
-sources, 2.0's layout of them, and the ECO of 2.1 on 2.0's routed layout,
-with every project check of 2.1's layout (GDS, hand-off views and their
-checks, lane spread, clock tree, SLVT share, utilization, floorplan, hold
-cells, capture clocks, reset listing, equivalence proofs, abstract, latency,
-four-state and scan shift), then signs off 2.1 and compares its final DEF
-with run 18's. `make signoff-all` builds and signs off every release from
-1.0 to 2.1 in turn and compares all five final DEFs with run 18's
-(`runs/final_defs.sha256`). The hashes hold for 8 threads; at another count
-the comparison says so and is skipped. Use
-`make -j 4 signoff SIGNOFF_ARGS=--release THREADS=8` from an empty build
-folder. Run 19 took `make signoff` from a clean clone, and the all-release
-build took 208.5 minutes in run 18 (as `make signoff` at 86c12fa);
-`make signoff-all` at HEAD is recorded in run 20 once it has run.
+Run the sign-offs as `make -j 4 signoff SIGNOFF_ARGS=--release THREADS=8`
+(or `signoff-all`) with `build/` pointing at an empty folder. The recorded
+DEF hashes (`runs/final_defs.sha256`) hold for 8 threads, and at another
+count the comparison says that it was skipped. To rebuild an earlier release
+at its own commit (listed in [doc/releases.rst](doc/releases.rst)), check it
+out and run `make signoff` there. `make layout` builds one build folder's
+layout with its checks, and `make signoff-layout` signs it off alone. Each
+release's own targets are listed with it in the release history.
 
-To rebuild an earlier release at its own commit, check the commit out
-(table in [doc/releases.rst](doc/releases.rst)), point `build/` at an empty
-folder and run the same command. `make layout` builds one build folder's
-layout and its checks, and `make signoff-layout` signs it off alone. Each
-release's targets are listed with it in the release history.
-
-The project needs the `signoff` command, which is its sign-off, and the
-synthesis, layout, simulation and equivalence tools named in `tools/`, with
+The project needs the `signoff` command, which is its sign-off, the
+synthesis, layout, simulation and equivalence tools named in `tools/`,
 Verilator, OpenROAD, KLayout, the ASAP7 platform of OpenROAD-flow-scripts
 (`$FLOW_HOME`) and Python 3 with NumPy and pytest. Build results go to
 `build/`.

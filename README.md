@@ -56,7 +56,7 @@ The make targets run in 2.1's build folder as `make eco-eco-new-eco-<target>`.
 Release 2.1 is signed off: `SIGNOFF PASS tiadc_corrector_21: 31 passed; not
 applicable: antenna, levels, faults` under the release bars, with every
 project check of its layout, from a clean clone of commit 86c12fa in run 18
-and again with today's `make signoff` in run 19. `signoff/pending` holds
+and again by `make signoff`, which now builds 2.1 alone, in run 19. `signoff/pending` holds
 `release-2.0:lane-reset-waiver`, a missed target of release 2.0 alone that
 2.1 closes, and the five faults that the functional review of 2.1 showed
 (review rows X1 to X5, each with a failing case, `make -k review-cases`): a

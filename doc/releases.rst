@@ -326,7 +326,10 @@ Release run
       SIGNOFF PASS tiadc_corrector_21: 31 passed; not applicable: antenna, levels, faults
 
   Run 19 built 2.1 alone with ``make signoff`` in 50.8 minutes, with the
-  same summary line and 2.1's final DEF byte for byte run 18's.
+  same summary line and 2.1's final DEF byte for byte run 18's. Run 21
+  built and signed off every release again with ``make signoff-all`` from
+  a clean clone of 8027f74 in 92.5 minutes, with the same five summary
+  lines and all five final DEFs byte for byte run 18's.
 
 Hand-off views
   ``views/2.1/``. The LEF and pin order are byte for byte 2.0's, and the

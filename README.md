@@ -56,7 +56,9 @@ The make targets run in 2.1's build folder as `make eco-eco-new-eco-<target>`.
 Release 2.1 is signed off: `SIGNOFF PASS tiadc_corrector_21: 31 passed; not
 applicable: antenna, levels, faults` under the release bars, with every
 project check of its layout, from a clean clone of commit 86c12fa in run 18
-and again by `make signoff`, which now builds 2.1 alone, in run 19. `signoff/pending` holds
+and again by `make signoff`, which now builds 2.1 alone, in run 19.
+`make signoff-all` built and signed off every release again in run 21, each
+final DEF byte for byte run 18's. `signoff/pending` holds
 `release-2.0:lane-reset-waiver`, a missed target of release 2.0 alone that
 2.1 closes, and the five faults that the functional review of 2.1 showed
 (review rows X1 to X5, each with a failing case, `make -k review-cases`): a
@@ -76,7 +78,7 @@ the delay cells, which were not derived again. The full list is in
 |---|---|---|
 | `make ci` | the test command (`.ci/run` installs what it needs and calls it): release 1.0's sign-off checks on sources with mutants and coverage, release 2.0's flow through placement with its proofs, floorplan and scan check and early sign-off, `lock`, `design` and `bench` of 2.0 and 2.1, the model, the latency and four-state runs and the failing cases of 1.1 and 1.2, in five lanes side by side | 6.6 min (run 20) |
 | `make signoff` | release 2.1 from 1.2's patched sources through 2.0's layout and 2.1's ECO, every project check of 2.1's layout, 2.1's sign-off, and its final DEF against run 18's | 50.8 min (run 19) |
-| `make signoff-all` | every release from 1.0 to 2.1, each with its checks and sign-off, and the five final DEFs against run 18's | 208.5 min in run 18, as `make signoff` at 86c12fa; at HEAD not yet run |
+| `make signoff-all` | every release from 1.0 to 2.1, each with its checks and sign-off, and the five final DEFs against run 18's | 92.5 min (run 21); 208.5 min in run 18, as `make signoff` at 86c12fa |
 | `make -k review-cases` | the five failing cases of the review of 2.1, outside CI | seconds |
 
 Run the sign-offs as `make -j 4 signoff SIGNOFF_ARGS=--release THREADS=8`

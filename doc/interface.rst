@@ -112,6 +112,12 @@ Offset      Name          Access  Fields                                        
 0x4000      SNAPSHOT      RO      snapshot memory, 2,048 words of 64 bits                 undefined
 ==========  ============  ======  ======================================================  ===========
 
+``irq`` is high while an EVENTS bit and its IRQ_ENABLE bit are both set.
+The EVENTS bits reach the hclk domain through two-flop synchronizers, so a new
+event raises ``irq`` two or three hclk cycles after it is set in the core,
+and a clear lowers it as late. A write of IRQ_ENABLE acts on ``irq`` on the
+hclk edge at which the register takes the new value.
+
 Total ``i`` is ``M_i`` for ``i`` = 0 to 3, ``Q_(i-4)`` for 4 to 7 and ``P_(i-8)``
 for 8 to 11. Statistics word ``16 s + i`` holds statistic ``i`` of slot ``s``.
 Snapshot word ``w`` holds frame ``w`` of the last capture.
@@ -136,10 +142,19 @@ Case                                          Outcome
 bus write to a correction and an              the bus value is stored; the estimator's other steps of
 estimator step in the same cycle              that cycle still apply; the estimator goes on from the
                                               written value
-bus write to a correction while a block is    the block is discarded
-being processed
+bus write to a correction while a block is    the block is discarded. GAIN_0 counts as a correction
+being processed                               here, also when the value written equals the old one
+bus write to a correction during a decision   the decision is cancelled and none of its steps apply
 bus write to a step size, dead band or        the corrections are unchanged; the new setting applies
-enable                                        from the next decision
+enable                                        from the next decision. A decision uses the settings in
+                                              force in the core when it begins, until it commits, so
+                                              ``est_enable`` falling during a decision does not cancel it
+``est_enable`` falls or the lanes lose        the block is discarded: EVENTS[15] is set and EVENTS[13]
+alignment before a store's last write         is not, BLOCKS does not count it, and the whole statistics
+                                              state is cleared (valid slots 0, every total 0), because
+                                              the slot and the totals already hold part of the block
+``est_enable`` falls after a store's last     the block counts
+write
 bus read of a correction                      the live value
 bus read of the snapshot during a capture     the memory word as it is; the order against the capture
                                               is free. A read of the macro being written waits until
@@ -149,6 +164,11 @@ bus read of the snapshot during a capture     the memory word as it is; the orde
 bus read of the snapshot against the          the estimator reads first; the bus read waits at most
 estimator                                     four core cycles
 capture request while a capture is busy       ignored
+capture request while the lanes are not       kept. SNAP_CTRL[0] reads 1 from the request, SNAP_CTRL[1]
+aligned                                       keeps its value, and the capture starts at the first aligned
+                                              frame. A second request while it waits is ignored
+EVENTS clear of a bit in the same core cycle  the bit stays set
+as a new event of that bit
 ============================================  ==========================================================
 
 Accesses across resets
@@ -178,7 +198,31 @@ capture                                       abandoned read as well as for its 
                                               core cycles (417 ns, 125 hclk cycles at 1228.8 MHz)
 pulse on hresetn between hclk edges           none
 lane reset                                    alignment is lost, EVENTS[0] is set, ``ddc_valid`` falls
+lane reset while the lanes are not aligned    no EVENTS bit is set
+lane reset during the marker search of an     every reader drops what it holds, so the lanes align on the
+earlier lane reset (before, on or after its   markers sent after the last lane reset. A marker that
+markers)                                      reaches a FIFO while any lane reset is asserted, or within
+                                              two core cycles after the core sees the last release, is
+                                              dropped
+overflow of a lane while it waits in the      no EVENTS bit; that lane's reader drops what it holds and
+search that a lane reset started              searches again
+``core_rst_n`` with a capture request         the request is dropped, SNAP_CTRL reads 0
+waiting
+``hresetn`` or a lane reset with a capture    the request keeps waiting, SNAP_CTRL[0] reads 1
+request waiting
+loss of alignment during a capture that a     the capture is aborted as any other: SNAP_CTRL[0] and [1]
+waiting request started                       read 0, SNAP_CTRL[2] reads 1, EVENTS[14] is not set
+``hresetn``                                   ``irq`` is low from the assertion until, after the release,
+                                              an EVENTS bit is set whose IRQ_ENABLE bit is set
 ============================================  ==========================================================
+
+Releases up to 2.1 differ from these tables in six rows. A lane reset during
+the marker search of another could leave the lanes unaligned until a core
+reset, a write of GAIN_0 neither discarded a block nor cancelled a decision,
+a decision read its settings live, a store counted whatever happened to
+``est_enable`` and alignment after it began, a capture request before
+alignment was dropped, and ``irq`` could stay high for a settings round
+trip after ``hresetn`` or a write of IRQ_ENABLE.
 
 Release 1.0 (commit d75eda3) left the core side of the handshakes to the core
 reset alone. It asked for core_clk to run, or to restart within two hclk

@@ -742,6 +742,100 @@ polarity. The six other synchronizers pass no raw reset on in 2.0 and keep
 margin held at 2.0's worst hold slack so that no end that 2.0 accepted is
 padded again.
 
+Release 2.2
+~~~~~~~~~~~
+
+The functional review of release 2.1 found five ways in which the block
+breaks its own interface (review rows X1 to X5) and noted two points without
+a case. Release 2.2 fixes all seven with a fourth patch (``eco/rulings.patch``),
+made as a functional ECO on 2.1's routed layout like releases 1.1 and 1.2.
+The rulings below settle what the interface left open, and the interface's
+tables give the outcome of each case.
+
+Lane reset during the marker search (X1)
+  A lane reset restarts alignment on all four lanes, because the converter
+  sends new markers on every lane after any lane reset. Every reader drops
+  what it holds and searches again, so a later lane reset at any point of an
+  earlier one's search (before, on or after its markers) realigns on the last
+  markers. In ``tiadc_lane_align`` every ready reader is flushed to its write
+  pointer while any lane reset is seen and for a blanking count of two core
+  cycles after the last one ends (``blank_q``, 2 bits). A flag
+  (``reset_search_q``) is set by a lane reset and cleared when the lanes start
+  or by the core reset. While it is set an overflow, a stall flag included, is
+  no FIFO error and sets no event. The overflowing lane's reader alone is
+  flushed and goes on searching. EVENTS[0] and the fall of ``ddc_valid`` stay
+  as they were.
+
+GAIN_0 (X2)
+  GAIN_0 is a correction register like the other eleven in every rule of the
+  interface. A bus write to it during a block's processing discards the
+  block, and during a decision it cancels that decision, as the others do.
+  ``tiadc_corrections`` sends the write strobe of GAIN_0 to the estimator
+  beside ``corr_bus_write`` (``gain0_bus_write``, one flop), and the
+  estimator's bus change takes it in place of its compare of GAIN_0 with a
+  delayed copy, which missed a write of the same value.
+
+Settings during a decision (X3)
+  The step sizes, the dead band shifts and ``est_enable`` that a decision
+  uses are taken when it begins and hold until it commits. ``tiadc_est_step``
+  loads the six step fields, the two shifts and ``est_enable`` on its start
+  pulse into registers of its own (35 flops) and decides from those. A loss
+  of alignment still cancels the decision.
+
+``est_enable`` or alignment lost during a store (X4)
+  A block counts only if its store completes with ``est_enable`` high and the
+  lanes aligned in every cycle up to its last write. Otherwise it is
+  discarded: EVENTS[15] is set and EVENTS[13] is not, BLOCKS does not count
+  it, and the slot that it was writing is left invalid, because its older
+  contents are partly overwritten. The running totals already hold part of
+  the block by then, so the estimator clears the whole statistics state, as a
+  bus write of a correction during a store does. In ``tiadc_estimator`` the
+  store state ends on a low ``est_enable`` or ``aligned`` in any cycle before
+  ``store_done``, and the same condition drives the clear of
+  ``tiadc_est_totals``, which stops the commit of a store in its last cycle.
+
+Capture requested before alignment (X5)
+  The request is kept, and the capture starts at the first aligned frame.
+  ``tiadc_snapshot`` holds the request in ``request_q`` (one flop) until the
+  lanes are aligned, and SNAP_CTRL[0] reads busy from the request. A core
+  reset drops a waiting request. A bus reset or a lane reset leaves it
+  waiting. A request waits only while the lanes are not aligned, so a loss of
+  alignment meets a capture that has started and aborts it as before
+  (SNAP_CTRL[2]).
+
+``irq`` after ``hresetn``
+  ``irq`` is low from the assertion of ``hresetn`` until an enabled event is
+  set after its release, with no cycle in which it is high while IRQ_ENABLE
+  reads 0. Before, the core combined EVENTS with its own copy of IRQ_ENABLE,
+  which the bus side refreshes one settings round trip after a write or a
+  bus reset. Now the sixteen EVENTS bits cross to hclk through a two-flop
+  synchronizer each (``u_ahb.u_irq_sync``, 16 bits wide), and the bus side
+  registers ``irq`` from them and the value that IRQ_ENABLE takes on the same
+  hclk edge. Each event bit is a level that stays set until it is cleared, so
+  bits that cross a cycle apart only delay ``irq`` by that cycle. The core's
+  ``irq_core`` register and the core's copy of IRQ_ENABLE go.
+
+EVENTS clear against a new event in the same cycle
+  The new event stays set, as in every release before. Only the interface
+  changes.
+
+The ECO is that of releases 1.1 and 1.2. The equivalence checker lists the
+registers whose next state differs between the netlists synthesized from
+2.1's and 2.2's sources, the ECO stage copies their fan-in cones from 2.2's
+netlist into 2.1's routed database, places the new cells in free sites by
+their cones with every 2.1 cell locked, repairs only the new paths, routes
+the nets whose pins changed and fills. New flops become scan flops in the
+chain of the nearest flop on their clock tree. Registers that 2.2's netlist
+no longer has (the compare copy of GAIN_0, ``irq_core``, the core's copy of
+IRQ_ENABLE and the bus side's copy in the held settings word) are removed
+with their scan links bridged, so each chain loses them. The patch leaves the
+lanes' write sides alone, so every capture flop, its clock cells and their
+nets stay 2.1's (``capture-clocks``), and the wires of those nets are
+compared too (``capture-clock-wires``). 2.2's own goals (cells added and
+removed, nets routed anew, power and hold cells) are derived from the trial
+netlist's difference to 2.1's and stand with their derivation in its sign-off
+configuration, ``signoff/tiadc_corrector_22.toml``.
+
 Power grid
 ~~~~~~~~~~
 

@@ -4,8 +4,15 @@
 golden: copies the old netlist and adds each register that only the new one
 has, with its inputs tied low and its outputs open, so that every register
 has a partner and the compare runs register by register.
+candidate: copies the new netlist and adds each register that only the old
+one has, in the same way, for a patch that removes registers.
+A register that synthesis maps to another kind of flop keeps its name up to
+the "$_" suffix, which names the kind. Such a register of the old netlist
+takes its new name in the golden copy, so that the two are compared as one,
+as the ECO renames its cell in the layout.
 changed: lists the registers of the points that the sweep finds to differ,
-one a line, and fails unless every point was decided.
+one a line, then the output ports that differ as port:NAME, and fails unless
+every point was decided.
 """
 
 import argparse
@@ -20,13 +27,33 @@ def registers(text):
     return {match.group(2): (match.group(1), match.group(3)) for match in REGISTER.finditer(text)}
 
 
-def golden(args):
-    old = open(args.old).read()
-    new = open(args.new).read()
+def stem(name):
+    return re.sub(r"\$_[A-Z0-9]+(_[A-Z0-9]+)*_$", "", name)
+
+
+def renames(old, new):
     old_registers = registers(old)
+    new_registers = registers(new)
+    old_only = [name for name in old_registers if name not in new_registers]
+    new_only = [name for name in new_registers if name not in old_registers]
+    new_stems = {}
+    for name in new_only:
+        new_stems.setdefault(stem(name), []).append(name)
+    old_stems = {}
+    for name in old_only:
+        old_stems.setdefault(stem(name), []).append(name)
+    result = {}
+    for key, names in old_stems.items():
+        if len(names) == 1 and len(new_stems.get(key, [])) == 1 and key != names[0]:
+            result[names[0]] = new_stems[key][0]
+    return result
+
+
+def partnered(base, other, label, skip):
+    base_registers = registers(base)
     added = []
-    for name, (master, body) in sorted(registers(new).items()):
-        if name in old_registers:
+    for name, (master, body) in sorted(registers(other).items()):
+        if name in base_registers or name in skip:
             continue
         pins = []
         for pin, net in re.findall(r"\.(\w+)\((.*?)\)", body):
@@ -37,12 +64,30 @@ def golden(args):
             else:
                 pins.append(f".{pin}(1'b0)")
         added.append(f"  {master} {name} ({', '.join(pins)});\n")
-    end = old.rindex("endmodule")
-    sys.stdout.write(old[:end] + "".join(added) + old[end:])
-    print(f"eco registers: {len(added)} registers only in the new netlist", file=sys.stderr)
+    end = base.rindex("endmodule")
+    sys.stdout.write(base[:end] + "".join(added) + base[end:])
+    print(f"eco registers: {len(added)} registers only in the {label} netlist", file=sys.stderr)
+
+
+def golden(args):
+    old = open(args.old).read()
+    new = open(args.new).read()
+    mapping = renames(old, new)
+    for old_name, new_name in mapping.items():
+        old = re.sub(r"(?m)^(\s+(?:DFF|SDF)\w+\s+)" + re.escape(old_name) + r"(\s+\()",
+                     lambda match: match.group(1) + new_name + match.group(2), old)
+    print(f"eco registers: {len(mapping)} registers renamed to their new kind", file=sys.stderr)
+    partnered(old, new, "new", set())
+
+
+def candidate(args):
+    old = open(args.old).read()
+    new = open(args.new).read()
+    partnered(new, old, "old", set(renames(old, new)))
 
 
 def changed(args):
+    kept = set(registers(open(args.new).read())) if args.new else None
     report = json.load(open(args.report))
     reasons = report.get("reasons") or [{}]
     reason = reasons[0]
@@ -54,15 +99,27 @@ def changed(args):
     points = [entry.split(" ", 1)[1] for entry in reason.get("objects", []) if entry.startswith("differs ")]
     if undecided or differing == 0 or len(points) != differing or reason.get("objects_count") != differing:
         sys.exit(f"eco registers: {differing} points differ, {undecided} undecided, {len(points)} listed")
+    outputs = set()
+    if args.new:
+        outputs = set(re.findall(r"^\s*output\s+(?:\[[^]]*\]\s*)?(\w+)\s*;", open(args.new).read(), re.M))
     names = set()
+    ports = set()
     for point in points:
         register, _, _ = point.rpartition(":")
-        if not register:
-            sys.exit(f"eco registers: compare point {point} is not a register's")
-        names.add(register)
+        if register:
+            names.add(register)
+        elif point.split("[")[0] in outputs:
+            ports.add(point)
+        else:
+            sys.exit(f"eco registers: compare point {point} is neither a register's nor an output port")
+    removed = sorted(name for name in names if kept is not None and name not in kept)
     for name in sorted(names):
-        print(name)
-    print(f"eco registers: {len(names)} changed, {differing} points differ", file=sys.stderr)
+        if name not in removed:
+            print(name)
+    for port in sorted(ports):
+        print(f"port:{port}")
+    print(f"eco registers: {len(names) - len(removed)} changed, {len(removed)} removed, {len(ports)} output ports, "
+          f"{differing} points differ", file=sys.stderr)
 
 
 def main():
@@ -72,8 +129,13 @@ def main():
     command.add_argument("--old", required=True)
     command.add_argument("--new", required=True)
     command.set_defaults(run=golden)
+    command = commands.add_parser("candidate")
+    command.add_argument("--old", required=True)
+    command.add_argument("--new", required=True)
+    command.set_defaults(run=candidate)
     command = commands.add_parser("changed")
     command.add_argument("--report", required=True)
+    command.add_argument("--new")
     command.set_defaults(run=changed)
     args = parser.parse_args()
     args.run(args)

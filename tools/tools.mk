@@ -127,7 +127,8 @@ endif
 
 # Registers that an ECO changes
 # The 1.0 netlist, given the new registers unconnected, is compared with the
-# patched netlist register by register, in one sweep over all points. eqcheck
+# patched netlist, given the removed ones unconnected, register by register,
+# in one sweep over all points. Removed registers are left off the list. eqcheck
 # ends with exit 2 (points left) and lists each point that differs.
 ifdef ECO_START
 $(ECO_REGISTERS): $(NETLIST) $(ECO_BASE_NETLIST) tools/eco_registers.py tools/eqcheck_job.py
@@ -137,13 +138,13 @@ $(ECO_REGISTERS): $(NETLIST) $(ECO_BASE_NETLIST) tools/eco_registers.py tools/eq
 	@mkdir -p $(EQ_ROOT)/changed/in
 	@cp $(SYNTH_DIR)/reference.v.boxes $(EQ_ROOT)/changed/in/
 	@python3 tools/eco_registers.py golden --old $(ECO_BASE_NETLIST) --new $(NETLIST) > $(EQ_ROOT)/changed/in/release.v
-	@cp $(NETLIST) $(EQ_ROOT)/changed/in/patched.v
+	@python3 tools/eco_registers.py candidate --old $(ECO_BASE_NETLIST) --new $(NETLIST) > $(EQ_ROOT)/changed/in/patched.v
 	@python3 tools/eqcheck_job.py --top $(TOP) --golden in/release.v --candidate in/patched.v \
 	  --boxes in/reference.v.boxes --gate-golden --paired --report report.json \
 	  $(EQ_CLOCKS) $(EQ_LIBS) --threads $(THREADS) --budget 900 > $(EQ_ROOT)/changed/job.yaml
 	@cd $(EQ_ROOT)/changed && { $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; test $$? -eq 2; } \
 	  || { tail -20 $(EQ_ROOT)/changed/eqcheck.log; exit 1; }
-	@python3 tools/eco_registers.py changed --report $(EQ_ROOT)/changed/report.json > $@
+	@python3 tools/eco_registers.py changed --report $(EQ_ROOT)/changed/report.json --new $(NETLIST) > $@
 endif
 
 # Layout pictures, drawn by OpenROAD from a stage's DEF

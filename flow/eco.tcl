@@ -35,6 +35,49 @@ if {[dict exists $release change] && [dict get $release change] eq "swap"} {
   source $backend_dir/eco_cones.tcl
 }
 
+# Registers of a new kind
+# Synthesis names a register after its signal and the kind of flop it
+# inferred ("$_SDFFE_PP0P_"). Where the patch only changes that kind, the
+# layout's cell takes the patched netlist's name and keeps its place, and the
+# cones below decide whether its input changes.
+proc register_stem {name} {
+  regsub {\$_[A-Z0-9]+(_[A-Z0-9]+)*_$} $name {} stem
+  return $stem
+}
+if {[dict exists $release remove_registers] && [dict get $release remove_registers]} {
+  set patched_names [dict create]
+  foreach name $eco_netlist_registers {
+    dict set patched_names $name 1
+  }
+  set layout_names [dict create]
+  set old_stems [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    dict set layout_names $name 1
+    if {![dict exists $patched_names $name]} {
+      dict lappend old_stems [register_stem $name] $inst
+    }
+  }
+  set new_stems [dict create]
+  foreach name $eco_netlist_registers {
+    if {![dict exists $layout_names $name]} {
+      dict lappend new_stems [register_stem $name] $name
+    }
+  }
+  set renamed 0
+  dict for {stem insts} $old_stems {
+    if {[llength $insts] == 1 && [dict exists $new_stems $stem] && [llength [dict get $new_stems $stem]] == 1} {
+      set name [dict get $new_stems $stem]
+      [lindex $insts 0] rename [string map {\[ \\\[ \] \\\]} $name]
+      incr renamed
+    }
+  }
+  puts "eco: $renamed registers renamed to their new kind"
+}
+
 # Timing modes, as in the routing stage
 # The earlier release's extracted wires time the nets that the ECO leaves
 # alone.
@@ -241,6 +284,31 @@ foreach entry $eco_registers {
   }
 }
 
+# Output ports
+# An output port whose function changes keeps its output buffer, whose input
+# takes the net of the new cone.
+if {![info exists eco_ports]} {
+  set eco_ports {}
+}
+foreach entry $eco_ports {
+  lassign $entry port_name net_name
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL" || $bterm eq ""} {
+    error "no port $port_name"
+  }
+  set driver [[$bterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || $driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+    error "port $port_name is not driven by an output buffer"
+  }
+  set buffer [$driver getInst]
+  set iterm [$buffer findITerm A]
+  lappend old_nets [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect [eco_net $net_name]
+  lappend eco_port_buffers [$buffer getName]
+  puts "eco: port $port_name takes its new cone through [$buffer getName]"
+}
+
 # Scan flops
 # A new flop that has a scan twin is swapped for it here and joins a chain
 # once it is placed. The reset synchronizers' flops have no twin and stay out
@@ -272,6 +340,137 @@ foreach inst $new_registers {
   lappend registers_now $flop
 }
 set new_registers $registers_now
+
+# Scan chain walk
+# From a scan input back through buffers to the flop, latch or port that
+# drives it, and from a flop back along its chain to the scan_in port.
+proc chain_source {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $net eq ""} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return $inst
+    }
+  }
+  return ""
+}
+
+proc chain_port {flop} {
+  set iterm [$flop findITerm SI]
+  for {set count 0} {$count < 10000} {incr count} {
+    set source [chain_source $iterm]
+    if {[string match scan_in* $source]} {
+      return $source
+    }
+    if {$source eq ""} {
+      break
+    }
+    set master [[$source getMaster] getName]
+    if {[string match DLL* $master]} {
+      set iterm [$source findITerm D]
+    } elseif {[string match SDF* $master]} {
+      set iterm [$source findITerm SI]
+    } else {
+      error "scan chain of [$flop getName] passes a $master, [$source getName]"
+    }
+  }
+  error "no scan input behind [$flop getName]"
+}
+
+# Removed registers
+# A register of the layout that the patched netlist no longer has goes, with
+# the logic that fed only it. Its place in the scan chain is bridged: what
+# its scan output drove now takes its scan input's net, so the chain keeps
+# its order one flop shorter. Its functional loads are old cone cells, which
+# the sweep below removes, and a load that survives the sweep fails the stage.
+set chain_added [dict create]
+set bridged_registers {}
+set dropped_outputs {}
+if {[dict exists $release remove_registers] && [dict get $release remove_registers]} {
+  set patched_names [dict create]
+  foreach name $eco_netlist_registers {
+    dict set patched_names $name 1
+  }
+  set dropped {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![[$inst getMaster] isSequential] || [string match DLL* $master] || $inst in $new_registers} {
+      continue
+    }
+    if {![dict exists $patched_names [string map {\\ {}} [$inst getName]]]} {
+      lappend dropped $inst
+    }
+  }
+  # A patch of a few rulings removes a few dozen registers at most, so a
+  # longer list means that the names did not match.
+  if {[llength $eco_netlist_registers] < 1000 || [llength $dropped] > 200} {
+    error "[llength $dropped] of the layout's registers are not among the [llength $eco_netlist_registers] of the patched netlist"
+  }
+  foreach inst $dropped {
+    set name [$inst getName]
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      error "$name, a [[$inst getMaster] getName], is removed but is no scan flop"
+    }
+    regexp {\[([0-9]+)\]} [chain_port $inst] -> chain
+    set si_net [[$inst findITerm SI] getNet]
+    set qn_net [[$inst findITerm QN] getNet]
+    if {$qn_net eq "NULL" || $qn_net eq "" || [$qn_net getBTermCount] > 0} {
+      error "$name has no scan output to bridge"
+    }
+    if {[chain_source [$inst findITerm SI]] eq ""} {
+      error "no scan source before $name"
+    }
+    foreach iterm [$qn_net getITerms] {
+      if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set load_master [[$load getMaster] getName]
+      set to_port 0
+      if {[regexp {^(BUF|HB)} $load_master]} {
+        set out [[$load findITerm Y] getNet]
+        foreach bterm [$out getBTerms] {
+          if {[string match scan_out* [$bterm getName]]} {
+            set to_port 1
+          }
+        }
+      }
+      if {($pin eq "SI" && [string match SDF* $load_master]) || ($pin eq "D" && [string match DLL* $load_master]) || $to_port} {
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $si_net
+        lappend bridged_registers [$load getName]
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ne "" && [$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && $net ne $si_net} {
+        lappend old_nets [$net getName]
+      }
+    }
+    lappend dropped_outputs [$qn_net getName]
+    odb::dbInst_destroy $inst
+    dict incr chain_added $chain -1
+    puts "eco scan: $name leaves chain $chain"
+  }
+  puts "eco: [llength $dropped] registers removed"
+}
 
 # Dead logic
 # A cell whose outputs reach nothing is removed, and then whatever fed only it.
@@ -322,6 +521,21 @@ foreach net_name [lsort -unique $old_nets] {
   sweep $net_name
 }
 
+foreach net_name $dropped_outputs {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || $net eq ""} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      error "[[$iterm getInst] getName] still reads $net_name of a removed register"
+    }
+  }
+  if {[$net getBTermCount] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
 puts "eco: [llength $new_registers] new registers, [llength $new_cells] cone cells, [llength $swapped_cells] swapped cells, [llength $removed] cells removed"
 
 # Placement
@@ -329,7 +543,10 @@ puts "eco: [llength $new_registers] new registers, [llength $new_cells] cone cel
 # cells into the free sites nearest to where their logic pulls them. Repair
 # may size or buffer only what the change made: the other earlier cells are
 # dont_touch meanwhile.
-set changed_registers [lmap entry $eco_registers {lindex $entry 0}]
+if {![info exists eco_port_buffers]} {
+  set eco_port_buffers {}
+}
+set changed_registers [concat [lmap entry $eco_registers {lindex $entry 0}] $bridged_registers $eco_port_buffers]
 proc hold_start_cells {hold} {
   global start_places changed_registers
   foreach inst [[ord::get_db_block] getInsts] {
@@ -434,55 +651,6 @@ foreach inst $new_registers {
 # Each new scan flop goes into the chain of the nearest flop on its clock tree
 # that has a flop of the same tree before it, between the two, and takes that
 # flop's scan enable. The chain report gets one more flop on that chain.
-proc chain_source {iterm} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || $net eq ""} {
-      return ""
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [$bterm getName]
-      }
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || $driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|HB|INV)} $master]} {
-      set iterm [$inst findITerm A]
-    } else {
-      return $inst
-    }
-  }
-  return ""
-}
-
-proc chain_port {flop} {
-  set iterm [$flop findITerm SI]
-  for {set count 0} {$count < 10000} {incr count} {
-    set source [chain_source $iterm]
-    if {[string match scan_in* $source]} {
-      return $source
-    }
-    if {$source eq ""} {
-      break
-    }
-    set master [[$source getMaster] getName]
-    if {[string match DLL* $master]} {
-      set iterm [$source findITerm D]
-    } elseif {[string match SDF* $master]} {
-      set iterm [$source findITerm SI]
-    } else {
-      error "scan chain of [$flop getName] passes a $master, [$source getName]"
-    }
-  }
-  error "no scan input behind [$flop getName]"
-}
-
-set chain_added [dict create]
 foreach flop $scan_flops {
   set root [clock_root [$flop findITerm CLK]]
   set box [$flop getBBox]

@@ -13,6 +13,8 @@ set block [ord::get_db_block]
 set channel [open $::env(ECO_REGISTERS)]
 set register_names [lsearch -all -inline -not [split [string trim [read $channel]] "\n"] ""]
 close $channel
+set port_names [lmap entry [lsearch -all -inline $register_names port:*] {string range $entry 5 end}]
+set register_names [lsearch -all -inline -not $register_names port:*]
 if {![llength $register_names]} {
   error "no changed register in $::env(ECO_REGISTERS)"
 }
@@ -50,6 +52,17 @@ foreach name $register_names {
   }
   set clock_net [[$inst findITerm CLK] getNet]
   lappend registers [list $name [[$inst getMaster] getName] $pins [$clock_net getName]]
+}
+
+# Output ports whose function changes, with the net that drives each
+set ports {}
+foreach name $port_names {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL" || $bterm eq ""} {
+    error "output port $name is not in $netlist_file"
+  }
+  lappend sink_pins [get_ports $name]
+  lappend ports [list $name [[$bterm getNet] getName]]
 }
 
 set cone {}
@@ -114,6 +127,19 @@ foreach inst $cone {
   }
 }
 set sources [dict create]
+# A changed output port driven straight by a register takes that register's
+# pin
+foreach entry $ports {
+  set net_name [lindex $entry 1]
+  if {[dict exists $inside $net_name]} {
+    continue
+  }
+  set driver [[$block findNet $net_name] getFirstOutput]
+  if {$driver eq "NULL" || $driver eq ""} {
+    error "output port [lindex $entry 0] has no driver"
+  }
+  dict set sources $net_name [list pin [[$driver getInst] getName] [[$driver getMTerm] getName]]
+}
 foreach entry [concat $cells $registers] {
   foreach {pin net_name} [lindex $entry 2] {
     if {[dict exists $inside $net_name] || [dict exists $sources $net_name]} {
@@ -149,11 +175,22 @@ foreach entry $registers {
   dict set clock_peers $clock $peers
 }
 
+# Every register of the patched netlist, so that the ECO can tell which
+# registers of the layout the patch removes
+set netlist_registers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential]} {
+    lappend netlist_registers [string map {\\ {}} [$inst getName]]
+  }
+}
+
 set channel [open $backend_dir/eco_cones.tcl w]
 puts $channel "# Cones of the changed registers in $netlist_file, written by flow/eco_cones.tcl"
 puts $channel [list set eco_registers $registers]
 puts $channel [list set eco_cells $cells]
 puts $channel [list set eco_sources $sources]
 puts $channel [list set eco_clock_peers $clock_peers]
+puts $channel [list set eco_netlist_registers [lsort $netlist_registers]]
+puts $channel [list set eco_ports $ports]
 close $channel
-puts "eco cones: [llength $registers] registers, [llength $cells] cells, [dict size $sources] nets from outside"
+puts "eco cones: [llength $registers] registers, [llength $ports] output ports, [llength $cells] cells, [dict size $sources] nets from outside"

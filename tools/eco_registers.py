@@ -87,7 +87,7 @@ def candidate(args):
 
 
 def changed(args):
-    kept = set(registers(open(args.new).read())) if args.new else None
+    kept = {name.lstrip("\\") for name in registers(open(args.new).read())} if args.new else None
     report = json.load(open(args.report))
     reasons = report.get("reasons") or [{}]
     reason = reasons[0]

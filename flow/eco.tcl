@@ -70,7 +70,7 @@ if {[dict exists $release remove_registers] && [dict get $release remove_registe
   set renamed 0
   dict for {stem insts} $old_stems {
     if {[llength $insts] == 1 && [dict exists $new_stems $stem] && [llength [dict get $new_stems $stem]] == 1} {
-      set name [dict get $new_stems $stem]
+      set name [lindex [dict get $new_stems $stem] 0]
       [lindex $insts 0] rename [string map {\[ \\\[ \] \\\]} $name]
       incr renamed
     }
@@ -218,6 +218,34 @@ dict for {name source} $eco_sources {
   dict set net_map $name $net
 }
 
+# Output ports
+# An output port whose function changes keeps its net, which the new cone
+# drives. The old driver gets a net of its own and goes with the dead logic.
+if {![info exists eco_ports]} {
+  set eco_ports {}
+}
+set port_old_nets {}
+foreach entry $eco_ports {
+  lassign $entry port_name net_name
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL" || $bterm eq ""} {
+    error "no port $port_name"
+  }
+  if {[dict exists $net_map $net_name]} {
+    error "port $port_name is driven straight by a register in the patched netlist"
+  }
+  set net [$bterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && $driver ne ""} {
+    $driver disconnect
+    set old [odb::dbNet_create $block "${prefix}_net_[incr eco_index]"]
+    $driver connect $old
+    lappend port_old_nets [$old getName]
+  }
+  dict set net_map $net_name $net
+  puts "eco: port $port_name takes its new cone"
+}
+
 # Cone cells
 set new_cells {}
 foreach entry $eco_cells {
@@ -232,7 +260,7 @@ foreach entry $eco_cells {
 # Swapped cells
 # A kept cell takes the old cell's place and nets, and stays as it is through
 # the repairs below. Nets that only the old cell read go to the sweep.
-set old_nets {}
+set old_nets $port_old_nets
 set swapped_cells {}
 set swapped_places [dict create]
 foreach entry $eco_swaps {
@@ -282,31 +310,6 @@ foreach entry $eco_registers {
     }
     $iterm connect [eco_net $net_name]
   }
-}
-
-# Output ports
-# An output port whose function changes keeps its output buffer, whose input
-# takes the net of the new cone.
-if {![info exists eco_ports]} {
-  set eco_ports {}
-}
-foreach entry $eco_ports {
-  lassign $entry port_name net_name
-  set bterm [$block findBTerm $port_name]
-  if {$bterm eq "NULL" || $bterm eq ""} {
-    error "no port $port_name"
-  }
-  set driver [[$bterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || $driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
-    error "port $port_name is not driven by an output buffer"
-  }
-  set buffer [$driver getInst]
-  set iterm [$buffer findITerm A]
-  lappend old_nets [[$iterm getNet] getName]
-  $iterm disconnect
-  $iterm connect [eco_net $net_name]
-  lappend eco_port_buffers [$buffer getName]
-  puts "eco: port $port_name takes its new cone through [$buffer getName]"
 }
 
 # Scan flops
@@ -398,6 +401,33 @@ proc chain_port {flop} {
 # its scan output drove now takes its scan input's net, so the chain keeps
 # its order one flop shorter. Its functional loads are old cone cells, which
 # the sweep below removes, and a load that survives the sweep fails the stage.
+# The scan inputs that a net reaches through buffers and inverters, each
+# with the number of inversions on the way
+proc scan_loads {net parity} {
+  set result {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      error "[$net getName] ends a chain at [$bterm getName]"
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set master [[$load getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend result {*}[scan_loads [[$load findITerm Y] getNet] $parity]
+    } elseif {[regexp {^INV} $master]} {
+      lappend result {*}[scan_loads [[$load findITerm Y] getNet] [expr {1 - $parity}]]
+    } elseif {($pin eq "SI" && [string match SDF* $master]) || ($pin eq "D" && [string match DLL* $master])} {
+      lappend result [list $iterm $parity]
+    }
+  }
+  return $result
+}
+
 set chain_added [dict create]
 set bridged_registers {}
 set dropped_outputs {}
@@ -435,28 +465,16 @@ if {[dict exists $release remove_registers] && [dict get $release remove_registe
     if {[chain_source [$inst findITerm SI]] eq ""} {
       error "no scan source before $name"
     }
-    foreach iterm [$qn_net getITerms] {
-      if {[$iterm getInst] eq $inst || ![$iterm isInputSignal]} {
-        continue
+    foreach found [scan_loads $qn_net 0] {
+      lassign $found iterm parity
+      if {$parity} {
+        error "the scan link after $name passes an odd number of inverters"
       }
       set load [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      set load_master [[$load getMaster] getName]
-      set to_port 0
-      if {[regexp {^(BUF|HB)} $load_master]} {
-        set out [[$load findITerm Y] getNet]
-        foreach bterm [$out getBTerms] {
-          if {[string match scan_out* [$bterm getName]]} {
-            set to_port 1
-          }
-        }
-      }
-      if {($pin eq "SI" && [string match SDF* $load_master]) || ($pin eq "D" && [string match DLL* $load_master]) || $to_port} {
-        $load setDoNotTouch 0
-        $iterm disconnect
-        $iterm connect $si_net
-        lappend bridged_registers [$load getName]
-      }
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $si_net
+      lappend bridged_registers [$load getName]
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -543,10 +561,7 @@ puts "eco: [llength $new_registers] new registers, [llength $new_cells] cone cel
 # cells into the free sites nearest to where their logic pulls them. Repair
 # may size or buffer only what the change made: the other earlier cells are
 # dont_touch meanwhile.
-if {![info exists eco_port_buffers]} {
-  set eco_port_buffers {}
-}
-set changed_registers [concat [lmap entry $eco_registers {lindex $entry 0}] $bridged_registers $eco_port_buffers]
+set changed_registers [concat [lmap entry $eco_registers {lindex $entry 0}] $bridged_registers]
 proc hold_start_cells {hold} {
   global start_places changed_registers
   foreach inst [[ord::get_db_block] getInsts] {
@@ -606,6 +621,15 @@ while {[llength $unplaced]} {
 }
 detailed_placement
 check_placement -verbose
+
+# A change whose cones cross the die, such as the lanes' alignment, needs
+# more than the centroid of each cell's neighbours: the new cells are then
+# annealed for wire length and timing among the locked earlier cells.
+if {[dict exists $release anneal_effort]} {
+  estimate_parasitics -placement
+  improve_placement -effort [dict get $release anneal_effort] -skip_routability
+  check_placement -verbose
+}
 
 # Clock pins of the new registers
 # A new register hangs on the clock leaf of the nearest old register of the
@@ -756,6 +780,13 @@ proc worst_hold {} {
 define_process_corner -ext_model_index 0 X
 set routed_pins $start_pins
 set setup_margin $start_setup
+# A release whose constraints change a crossing times the earlier layout
+# with paths that the change removes, so its setup repair aims at a slack of
+# its own instead.
+if {[dict exists $release setup_margin]} {
+  set setup_margin [dict get $release setup_margin]
+}
+puts [format "eco: setup margin %.1f ps" $setup_margin]
 set hold_margin 10.0
 
 # A release that changes only a few gates keeps the earlier layout's hold
@@ -768,7 +799,8 @@ if {[dict exists $release hold_margin] && [dict get $release hold_margin] eq "st
 puts [format "eco: hold margin %.1f ps" $hold_margin]
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-for {set round 1} {$round <= 2} {incr round} {
+set rounds [expr {[dict exists $release rounds] ? [dict get $release rounds] : 2}]
+for {set round 1} {$round <= $rounds} {incr round} {
   if {$round > 1} {
     global_route -start_incremental
     hold_start_cells 1
@@ -794,7 +826,9 @@ for {set round 1} {$round <= 2} {incr round} {
   report_slacks "eco, routed, round $round"
   set slew_misses [sta::max_slew_violation_count]
   puts "eco, routed, round $round: $slew_misses pins over their slew limit"
-  if {[worst_hold] >= 0.0 && !([dict get $release repair_routed_slew] && $slew_misses)} {
+  set worst_setup [tcl::mathfunc::min {*}[lmap corner {slow fast shift_slow shift_fast} {worst_slack_at $corner max}]]
+  if {[worst_hold] >= 0.0 && !([dict get $release repair_routed_slew] && $slew_misses)
+      && !([dict exists $release rounds] && $worst_setup < 0.0)} {
     break
   }
 }

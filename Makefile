@@ -124,15 +124,16 @@ ci:
 
 # Whole sign-off of the routed design, with the project's own target checks
 # signoff-layout signs off the layout of this build folder. make signoff
-# builds the current release, 2.1, from what it is made of: 1.2's patched
-# sources, 2.0's layout of them, and the ECO on 2.0's routed layout. It runs
-# every project check of 2.1's layout and signs off 2.1 alone. make
+# builds the current release, 2.2, from what it is made of: 1.2's patched
+# sources, 2.0's layout of them, 2.1's ECO on 2.0's routed layout and 2.2's
+# ECO on 2.1's. It runs every project check of 2.2's layout and signs off
+# 2.2 alone. make
 # signoff-all builds and signs off every release from 1.0 on, each ECO on
 # the layout of the one before (flow/eco.mk). Both end by comparing the
 # final DEFs with the release run's (runs/final_defs.sha256).
 SIGNOFF_ARGS ?=
-CURRENT_RELEASE := 2.1
-RELEASES := 1.0 1.1 1.2 2.0 2.1
+CURRENT_RELEASE := 2.2
+RELEASES := 1.0 1.1 1.2 2.0 2.1 2.2
 FINAL_DEFS_CHECK = scripts/final_defs.sh runs/final_defs.sha256 $(BUILD) $(THREADS)
 
 .PHONY: layout signoff-layout signoff-chain signoff-all final-defs
@@ -140,7 +141,8 @@ FINAL_DEFS_CHECK = scripts/final_defs.sh runs/final_defs.sha256 $(BUILD) $(THREA
 ifeq ($(RELEASE),1.0)
 signoff:
 	+$(MAKE) --no-print-directory eco-eco-new-final
-	+$(MAKE) --no-print-directory eco-eco-new-eco-signoff-layout
+	+$(MAKE) --no-print-directory eco-eco-new-eco-final
+	+$(MAKE) --no-print-directory eco-eco-new-eco-eco-signoff-layout
 	@$(FINAL_DEFS_CHECK) $(CURRENT_RELEASE)
 
 signoff-all: signoff-chain

@@ -9,13 +9,15 @@
 # holds 1.2, and make eco-eco-<target> runs a target of 1.2's folder.
 # Release 2.1 is an ECO on release 2.0, which is laid out anew beside 1.2
 # (flow/relayout.mk): its folder is build/eco/eco/new/eco, and make
-# eco-eco-new-eco-<target> runs a target there.
+# eco-eco-new-eco-<target> runs a target there. Release 2.2 is an ECO on 2.1,
+# in build/eco/eco/new/eco/eco (make eco-eco-new-eco-eco-<target>).
 
 RELEASE ?= 1.0
 SOURCE_ROOT ?= .
 NEXT_RELEASE_1.0 := 1.1
 NEXT_RELEASE_1.1 := 1.2
 NEXT_RELEASE_2.0 := 2.1
+NEXT_RELEASE_2.1 := 2.2
 NEXT_RELEASE := $(NEXT_RELEASE_$(RELEASE))
 
 # Per release: patch, sign-off configuration, views, and the failing case
@@ -23,12 +25,18 @@ NEXT_RELEASE := $(NEXT_RELEASE_$(RELEASE))
 ECO_PATCH_1.1 := eco/bus_reset.patch
 ECO_PATCH_1.2 := eco/core_clk_stop.patch
 ECO_PATCH_2.1 := eco/lane_reset_mux.patch
+ECO_PATCH_2.2 := eco/rulings.patch
 ECO_CONFIG_1.1 := signoff/$(TOP)_eco.toml
 ECO_CONFIG_1.2 := signoff/$(TOP)_eco12.toml
 ECO_CONFIG_2.1 := signoff/$(TOP)_21.toml
+ECO_CONFIG_2.2 := signoff/$(TOP)_22.toml
 # Release 2.1 keeps release 2.0's layout settings and may have no more hold
 # cells than 2.0's 1,770.
 HOLD_BUFFER_LIMIT_2.1 := 1770
+# Release 2.2, laid out anew, is bounded as 2.0 was. As an ECO it could add
+# at most one hold cell for each of the 896 registers whose input it changes
+# to 2.1's 1,770.
+HOLD_BUFFER_LIMIT_2.2 = $(if $(filter new,$(ECO_LAYOUT_2.2)),2000,2666)
 ECO_CASE_ARGS_1.1 := +test=bus_reset_stopped +period_ns=0.8138
 ECO_CASE_ARGS_1.2 := +test=core_clk_stop +period_ns=0.8138
 ECO_CASE_FAILURE_1.1 := reads .*expected
@@ -65,13 +73,22 @@ eco-sources: $(ECO_PATCHED)
 
 # The patched design in its own build folder
 # ECO_START names the routed database of this release, which the ECO stage
-# starts from.
+# starts from. Release 2.2's change proved too large for an ECO on 2.1's
+# layout (run 22), so 2.2 is laid out anew with 2.1's layout settings behind
+# 2.1's outline and pins, as 2.0 was. ECO_LAYOUT_2.2=eco runs the ECO again.
+ECO_LAYOUT_2.2 ?= new
+ifeq ($(ECO_LAYOUT_$(NEXT_RELEASE)),new)
+ECO_LAYOUT_VARS = ECO_START= ECO_START_CHAINS= FLOORPLAN_START=$(ECO_DIR)/pnr/place_scan \
+  FLOORPLAN_CHECK_DEF=$(ECO_DIR)/place/$(TOP)_placed.def
+else
+ECO_LAYOUT_VARS = ECO_START=$(BACKEND_DIR)/final.odb ECO_START_CHAINS=$(PNR_DIR)/scan_chains.txt \
+  FLOORPLAN_START=$(FLOORPLAN_START) FLOORPLAN_CHECK_DEF=$(ECO_DIR)/final/$(TOP).def
+endif
 ECO_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_DIR) THREADS=$(THREADS) RELEASE=$(NEXT_RELEASE) SOURCE_ROOT=$(ECO_SRC) \
   RTL_FILES="$(ECO_RTL_FILES)" SDC_FUNC=$(ECO_SRC)/constraints/$(TOP)_func.sdc SDC_SHIFT=$(ECO_SRC)/constraints/$(TOP)_shift.sdc \
   CONSTRAINTS_DIR=$(ECO_SRC)/constraints SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) RELEASE_DIR=$(ECO_RELEASE_DIR) \
-  ECO_START=$(BACKEND_DIR)/final.odb ECO_START_CHAINS=$(PNR_DIR)/scan_chains.txt \
-  FLOORPLAN_START=$(FLOORPLAN_START) FLOORPLAN_CHECK_DEF=$(ECO_DIR)/final/$(TOP).def \
+  $(ECO_LAYOUT_VARS) \
   $(if $(LAYOUT_SETTINGS),LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)) \
   $(if $(HOLD_BUFFER_LIMIT_$(NEXT_RELEASE)),HOLD_BUFFER_LIMIT=$(HOLD_BUFFER_LIMIT_$(NEXT_RELEASE)))
 

@@ -30,6 +30,7 @@ endif
 # laid out anew equal those of the release whose design it takes.
 ABSTRACT_REFERENCE_2.0 := views/1.2
 ABSTRACT_REFERENCE_2.1 := views/2.0
+ABSTRACT_REFERENCE_2.2 := views/2.1
 ABSTRACT_REFERENCE := $(ABSTRACT_REFERENCE_$(RELEASE))
 
 ifneq ($(ABSTRACT_REFERENCE),)

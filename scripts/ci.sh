@@ -29,10 +29,11 @@ step_names() {
 
 # Patched copies first
 # Every lane below reads them, and a copy is written by one make only.
-step_names eco-sources eco12-sources eco21-sources
+step_names eco-sources eco12-sources eco21-sources eco22-sources
 run_step eco-sources make eco-sources
 run_step eco12-sources make eco-eco-sources
 run_step eco21-sources make eco-eco-new-eco-sources
+run_step eco22-sources make eco-eco-new-eco-eco-sources
 
 # Release 1.0's sources with mutants and coverage
 step_names signoff-sources
@@ -56,8 +57,8 @@ lane_flow() {
   wait
 }
 
-# Sign-off checks of the sources of releases 2.0 and 2.1
-step_names signoff-20-sources signoff-21-sources
+# Sign-off checks of the sources of releases 2.0, 2.1 and 2.2
+step_names signoff-20-sources signoff-21-sources signoff-22-sources
 lane_release_20() {
   run_step signoff-20-sources make eco-eco-new-signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench THREADS=$threads
 }
@@ -66,9 +67,14 @@ lane_release_21() {
   run_step signoff-21-sources make eco-eco-new-eco-signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench THREADS=$threads
 }
 
-# Model, project simulations and the failing cases of 1.1 and 1.2
+lane_release_22() {
+  run_step signoff-22-sources make eco-eco-new-eco-eco-signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench THREADS=$threads
+}
+
+# Model, project simulations, the failing cases of 1.1 and 1.2, the review
+# cases of 2.1 on 2.2's sources and 2.2's own bench tests
 step_names model latency latency-selftest xcheck xcheck-selftest bus-reset-case bus-reset-monitor \
-  bus-reset-monitor-selftest core-clk-stop-case
+  bus-reset-monitor-selftest core-clk-stop-case review-cases-22 rulings-tests
 lane_simulations() {
   run_step model make model-check
   run_step latency make latency
@@ -79,12 +85,15 @@ lane_simulations() {
   run_step bus-reset-monitor make bus-reset-monitor
   run_step bus-reset-monitor-selftest make bus-reset-monitor-selftest
   run_step core-clk-stop-case make core-clk-stop-case
+  run_step review-cases-22 make -k review-cases-22
+  run_step rulings-tests make -k rulings-tests
 }
 
 lane_sources &
 lane_flow &
 lane_release_20 &
 lane_release_21 &
+lane_release_22 &
 lane_simulations &
 wait
 

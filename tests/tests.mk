@@ -42,8 +42,10 @@ xcheck-selftest:
 	@echo "four-state self-test failed as it should"
 
 # Failing cases of the functional review of release 2.1
-# Each runs on 2.1's patched sources and fails there until a release fixes
-# it, so none is in CI. make -k review-cases runs them all.
+# Each runs on 2.1's patched sources and fails there, because release 2.2
+# fixes it, so these are not in CI. make -k review-cases runs them all on
+# 2.1's sources, and make review-cases-22 runs them on 2.2's, where every one
+# must pass (in CI).
 ifeq ($(RELEASE),1.0)
 REVIEW_CASES := lane_reset_during_marker_search gain0_write_keeps_block step_size_mid_decision \
   enable_fall_during_store capture_request_before_alignment
@@ -62,4 +64,40 @@ $(REVIEW_CASES:%=review-case-%): review-case-%: eco-eco-new-eco-sources
 	  grep -h "^CASE" $(REVIEW_CASE_DIR)/$*.log | sed 's/^/$*: /'; \
 	  if [ $$status -eq 0 ] && grep -q "^CASE PASS" $(REVIEW_CASE_DIR)/$*.log; then exit 0; fi; \
 	  grep -q "^CASE" $(REVIEW_CASE_DIR)/$*.log || tail -5 $(REVIEW_CASE_DIR)/$*.log; exit 1
+
+# Release 2.2's own bench tests, one run each on 2.2's patched sources
+# The sign-off bench takes twelve runs at most, which 2.1's tests fill, so
+# these run here until they are folded into those runs.
+RULINGS_TESTS := lane_reset_search gain0 settings_decision store_abort early_capture irq_bus_reset events_clear
+RULINGS_DIR := $(BUILD)/rulings_tests
+RULINGS_BENCH_FILES_22 = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVIEW_DESIGN_22)"))["bench"]["files"]))')
+
+.PHONY: rulings-tests $(RULINGS_TESTS:%=rulings-test-%)
+
+rulings-tests: $(RULINGS_TESTS:%=rulings-test-%)
+
+$(RULINGS_TESTS:%=rulings-test-%): rulings-test-%: eco-eco-new-eco-eco-sources
+	@mkdir -p $(RULINGS_DIR)
+	@$(BENCH_SIM) $(SIM_MODELS) $(REVIEW_RTL_FILES_22) $(RULINGS_BENCH_FILES_22) +test=$* +period_ns=0.8138 \
+	  > $(RULINGS_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -h "^test $*:\|BENCH" $(RULINGS_DIR)/$*.log | tail -2 | sed 's/^/2.2 $*: /'; \
+	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(RULINGS_DIR)/$*.log | tail -1)" = "BENCH PASS" ] \
+	    && ! grep -q '^BENCH FAIL' $(RULINGS_DIR)/$*.log; then exit 0; fi; \
+	  grep -m 5 "ERROR\|Error" $(RULINGS_DIR)/$*.log; exit 1
+
+# The same cases on release 2.2's patched sources
+REVIEW_DESIGN_22 := $(BUILD)/eco/eco/new/eco/eco/design.json
+REVIEW_RTL_FILES_22 = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVIEW_DESIGN_22)"))["files"]))')
+
+.PHONY: review-cases-22 $(REVIEW_CASES:%=review-case-22-%)
+
+review-cases-22: $(REVIEW_CASES:%=review-case-22-%)
+
+$(REVIEW_CASES:%=review-case-22-%): review-case-22-%: eco-eco-new-eco-eco-sources
+	@mkdir -p $(REVIEW_CASE_DIR)/22
+	@$(CASE_SIM) tiadc_case_$* $(SIM_MODELS) $(REVIEW_RTL_FILES_22) tests/cases/tiadc_case_$*.sv \
+	  > $(REVIEW_CASE_DIR)/22/$*.log 2>&1; status=$$?; \
+	  grep -h "^CASE" $(REVIEW_CASE_DIR)/22/$*.log | sed 's/^/$* on 2.2: /'; \
+	  if [ $$status -eq 0 ] && grep -q "^CASE PASS" $(REVIEW_CASE_DIR)/22/$*.log; then exit 0; fi; \
+	  grep -q "^CASE" $(REVIEW_CASE_DIR)/22/$*.log || tail -5 $(REVIEW_CASE_DIR)/22/$*.log; exit 1
 endif

@@ -601,3 +601,94 @@ simulated. Two points were noted without a case: after ``hresetn``,
 ``irq`` can stay high for about one settings round trip while IRQ_ENABLE
 already reads 0, and the interface does not list an EVENTS clear against a
 new event in the same cycle (the RTL lets the new event win).
+
+Review of the release 2.2 fix plan
+----------------------------------
+
+The release 2.2 section of the specification, with its rulings, planned RTL
+changes and ECO plan, was reviewed before the patch was written, from the
+requirements, the specification, the interface and 2.1's sources, by working
+cases through the plan cycle by cycle and running two of them on 2.1's RTL.
+Rows Y1 to Y7 give what it found and what the patch does about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - Lane 1 is reset and its markers are sent on entry 59. Lane 2's reset
+       ends 100 ps before its own entry-59 edge, so lane 2 loses that marker,
+       and new markers follow on entry 62. The planned blanking of two core
+       cycles after the release keeps the entry-59 markers of lanes 0, 1 and
+       3, which are written after it. The lanes then never align, or start
+       three entries apart with ``ddc_valid`` high. Time alone cannot tell a
+       late marker of the earlier reset from an early one of the later reset.
+     - fault
+     - The interface makes the converter send one set of markers after the
+       last of several lane resets and none while a lane reset is asserted.
+       The core blanks until every reader has taken its write pointer again
+       (1.5 to 2 forwarded-clock periods after the release), and a lane that
+       overflows in the search drops its head entry only, so a newer marker
+       behind it is kept.
+     - bench ``test=lane_reset_search``
+   * - Y2
+     - core_clk stops for 20 cycles between the markers and the start of a
+       lane-reset search. Every stall flag rises, and under the planned
+       quiet-overflow rule each reader is flushed past its marker with no
+       event, so nothing tells software to reset the lanes.
+     - fault
+     - Only a level overflow is quiet during that search, as the ruling
+       asks. A stall flag stays a FIFO error with its overflow events.
+     - bench ``test=lane_reset_search``
+   * - Y3
+     - A short lane reset early in a 35-cycle decision realigns before the
+       commit, and the plan's check of alignment at the commit lets the
+       decision step (offsets -16, 16, 16, -16 on 2.1's RTL).
+     - fault
+     - A loss of alignment in any cycle of the decision cancels it.
+     - bench ``test=settings_decision``
+   * - Y4
+     - The estimator's own capture request meets a loss of alignment and
+       waits. Software then sets ``snap_hold`` and clears ``est_enable``, and
+       after realignment a capture that nobody owns overwrites the snapshot
+       that ``snap_hold`` was to keep.
+     - risk
+     - Only a bus request waits. The estimator asks again once the lanes
+       are aligned.
+     - bench ``test=early_capture``
+   * - Y5
+     - The interrupt's crossing bound in the functional constraints names
+       ``irq_core``, which the patch removes, so it matches nothing and the
+       new paths from ``events_q`` are timed as ordinary paths.
+     - fault
+     - The patch changes the bound to ``events_q``.
+     - CI's flow through placement (a constraint that matches nothing
+       fails); sign-off ``crossings``
+   * - Y6
+     - A core reset released in the marker skew window after a lane reset
+       lets count alignment pair one lane's count from the new marker with
+       another's from the old one.
+     - risk
+     - The lane-reset search flag survives the core reset, and count
+       alignment is refused while it is set. The lanes then align on the
+       next lane reset's markers.
+     - bench ``test=lane_reset_search``
+   * - Y7
+     - ``irq`` falls at the first hclk edge that samples ``hresetn``, not at
+       its assertion, and EVENTS keeps its bits through a bus reset, so an
+       enable written after the reset raises ``irq`` at once from an old
+       event. The plan and the interface worded this differently.
+     - note
+     - Both now say so.
+     - bench ``test=irq_bus_reset``
+
+The review found no fault in the GAIN_0 strobe, the settings taken at a
+decision's start against a correction write in its first cycle, the clear of
+the whole statistics state at a cut-off store against the statistics bus reads
+and the commit cycle, or the removal of IRQ_ENABLE from the settings word. It
+did not check the scan side of the ECO plan.

@@ -44,7 +44,10 @@ full-rate samples ``x[4m+k]``.
 The marker is the sample ``{ovr = 1, data = 12'h000}`` on a rising edge. After a
 lane reset the converter sends it on all four lanes at the same sampling instant,
 on the fourth rising edge of the lane's forwarded clock after the release of
-``lane{k}_rst_n`` or later. The markers of the four lanes must arrive within 2
+``lane{k}_rst_n`` or later. It sends no marker while any lane reset is asserted,
+and after several lane resets it sends one set, after the release of the last.
+From release 2.2 a lane reset drops whatever the four readers hold, so the
+lanes align on that last set. The markers of the four lanes must arrive within 2
 forwarded-clock periods of each other. A stopped or glitched forwarded clock must
 be followed by a lane reset and a new marker.
 
@@ -164,9 +167,10 @@ bus read of the snapshot during a capture     the memory word as it is; the orde
 bus read of the snapshot against the          the estimator reads first; the bus read waits at most
 estimator                                     four core cycles
 capture request while a capture is busy       ignored
-capture request while the lanes are not       kept. SNAP_CTRL[0] reads 1 from the request, SNAP_CTRL[1]
+bus capture request while the lanes are not   kept. SNAP_CTRL[0] reads 1 from the request, SNAP_CTRL[1]
 aligned                                       keeps its value, and the capture starts at the first aligned
-                                              frame. A second request while it waits is ignored
+                                              frame. A second request while it waits is ignored. The
+                                              estimator's own request is not kept
 EVENTS clear of a bit in the same core cycle  the bit stays set
 as a new event of that bit
 ============================================  ==========================================================
@@ -204,16 +208,22 @@ earlier lane reset (before, on or after its   markers sent after the last lane r
 markers)                                      reaches a FIFO while any lane reset is asserted, or within
                                               two core cycles after the core sees the last release, is
                                               dropped
-overflow of a lane while it waits in the      no EVENTS bit; that lane's reader drops what it holds and
-search that a lane reset started              searches again
+overflow of a lane while it waits in the      no EVENTS bit; that lane drops its head entry and searches
+search that a lane reset started              on
+core_clk stop during that search              the stall flags set the overflow bits as in the table of
+                                              core clock stops, and the lanes must be reset
+core reset during that search                 no count alignment; the lanes align on the next lane
+                                              reset's markers
 ``core_rst_n`` with a capture request         the request is dropped, SNAP_CTRL reads 0
 waiting
 ``hresetn`` or a lane reset with a capture    the request keeps waiting, SNAP_CTRL[0] reads 1
 request waiting
 loss of alignment during a capture that a     the capture is aborted as any other: SNAP_CTRL[0] and [1]
 waiting request started                       read 0, SNAP_CTRL[2] reads 1, EVENTS[14] is not set
-``hresetn``                                   ``irq`` is low from the assertion until, after the release,
-                                              an EVENTS bit is set whose IRQ_ENABLE bit is set
+``hresetn``                                   ``irq`` is low from the first hclk edge that samples the
+                                              reset until, after the release, an EVENTS bit and its
+                                              IRQ_ENABLE bit are both set. EVENTS keeps its bits, so an
+                                              enable written for a bit still set raises ``irq`` at once
 ============================================  ==========================================================
 
 Releases up to 2.1 differ from these tables in six rows. A lane reset during

@@ -757,14 +757,27 @@ Lane reset during the marker search (X1)
   sends new markers on every lane after any lane reset. Every reader drops
   what it holds and searches again, so a later lane reset at any point of an
   earlier one's search (before, on or after its markers) realigns on the last
-  markers. In ``tiadc_lane_align`` every ready reader is flushed to its write
-  pointer while any lane reset is seen and for a blanking count of two core
-  cycles after the last one ends (``blank_q``, 2 bits). A flag
-  (``reset_search_q``) is set by a lane reset and cleared when the lanes start
-  or by the core reset. While it is set an overflow, a stall flag included, is
-  no FIFO error and sets no event. The overflowing lane's reader alone is
-  flushed and goes on searching. EVENTS[0] and the fall of ``ddc_valid`` stay
-  as they were.
+  markers. The converter must send one set of markers after the last of
+  several lane resets: it sends none while a lane reset is asserted and drops
+  the markers of a reset that another lane reset overtakes, because the core
+  cannot tell a late marker of the earlier reset from an early one of the
+  later reset by its time alone. In ``tiadc_lane_align`` every ready reader
+  is flushed to its write pointer while any lane reset is seen and until the
+  reset lane's reader has taken its write pointer again. The core sees the
+  release on the second core edge after it, the reader takes the pointer on
+  the sixth and the pointer synchronizers lag by two, so the last flush drops
+  what was written up to 3 to 4 core cycles (1.5 to 2 forwarded-clock periods)
+  after the release. A new marker comes on the reset lane's fourth rising
+  edge or later, at most 2 periods earlier on another lane, so it is written
+  at least 4 core cycles after the release and is kept. This adds no flop. A flag (``reset_search_q``) is set by a lane reset and cleared only
+  when the lanes start, so it survives a core reset. While it is set, a level
+  overflow is no FIFO error and sets no event. The overflowing lane drops its
+  head entry and searches on, which keeps a newer marker behind it. A stall
+  flag (core_clk stopped) stays a FIFO error with its events, because the
+  markers are lost then and software must reset the lanes. Count alignment
+  after a core reset is refused while the flag is set, because the lanes'
+  counts may then come from two sets of markers. EVENTS[0] and the fall of
+  ``ddc_valid`` stay as they were.
 
 GAIN_0 (X2)
   GAIN_0 is a correction register like the other eleven in every rule of the
@@ -780,7 +793,8 @@ Settings during a decision (X3)
   uses are taken when it begins and hold until it commits. ``tiadc_est_step``
   loads the six step fields, the two shifts and ``est_enable`` on its start
   pulse into registers of its own (35 flops) and decides from those. A loss
-  of alignment still cancels the decision.
+  of alignment in any cycle of the decision cancels it at once, also when the
+  lanes would realign before the commit.
 
 ``est_enable`` or alignment lost during a store (X4)
   A block counts only if its store completes with ``est_enable`` high and the
@@ -796,45 +810,61 @@ Settings during a decision (X3)
 
 Capture requested before alignment (X5)
   The request is kept, and the capture starts at the first aligned frame.
-  ``tiadc_snapshot`` holds the request in ``request_q`` (one flop) until the
-  lanes are aligned, and SNAP_CTRL[0] reads busy from the request. A core
+  ``tiadc_snapshot`` holds a bus request in ``request_q`` (one flop) until
+  the lanes are aligned, and SNAP_CTRL[0] reads busy from the request. The
+  estimator's own request is not kept, because its block is lost with the
+  alignment anyway, and it asks again once the lanes are aligned. A core
   reset drops a waiting request. A bus reset or a lane reset leaves it
   waiting. A request waits only while the lanes are not aligned, so a loss of
   alignment meets a capture that has started and aborts it as before
   (SNAP_CTRL[2]).
 
 ``irq`` after ``hresetn``
-  ``irq`` is low from the assertion of ``hresetn`` until an enabled event is
-  set after its release, with no cycle in which it is high while IRQ_ENABLE
-  reads 0. Before, the core combined EVENTS with its own copy of IRQ_ENABLE,
+  ``irq`` is low from the first hclk edge that samples ``hresetn`` low until,
+  after its release, an EVENTS bit and its IRQ_ENABLE bit are both set, with
+  no cycle in which it is high while IRQ_ENABLE reads 0. EVENTS keeps its
+  bits through a bus reset, so an enable written after the reset for a bit
+  that is still set raises ``irq`` at once. Before, the core combined EVENTS with its own copy of IRQ_ENABLE,
   which the bus side refreshes one settings round trip after a write or a
   bus reset. Now the sixteen EVENTS bits cross to hclk through a two-flop
   synchronizer each (``u_ahb.u_irq_sync``, 16 bits wide), and the bus side
   registers ``irq`` from them and the value that IRQ_ENABLE takes on the same
   hclk edge. Each event bit is a level that stays set until it is cleared, so
   bits that cross a cycle apart only delay ``irq`` by that cycle. The core's
-  ``irq_core`` register and the core's copy of IRQ_ENABLE go.
+  ``irq_core`` register and the core's copy of IRQ_ENABLE go, and the
+  crossing bound of the functional constraints names ``events_q`` in place
+  of ``irq_core``.
 
 EVENTS clear against a new event in the same cycle
   The new event stays set, as in every release before. Only the interface
   changes.
 
-The ECO is that of releases 1.1 and 1.2. The equivalence checker lists the
-registers whose next state differs between the netlists synthesized from
-2.1's and 2.2's sources, the ECO stage copies their fan-in cones from 2.2's
-netlist into 2.1's routed database, places the new cells in free sites by
-their cones with every 2.1 cell locked, repairs only the new paths, routes
-the nets whose pins changed and fills. New flops become scan flops in the
-chain of the nearest flop on their clock tree. Registers that 2.2's netlist
-no longer has (the compare copy of GAIN_0, ``irq_core``, the core's copy of
-IRQ_ENABLE and the bus side's copy in the held settings word) are removed
-with their scan links bridged, so each chain loses them. The patch leaves the
-lanes' write sides alone, so every capture flop, its clock cells and their
-nets stay 2.1's (``capture-clocks``), and the wires of those nets are
-compared too (``capture-clock-wires``). 2.2's own goals (cells added and
-removed, nets routed anew, power and hold cells) are derived from the trial
-netlist's difference to 2.1's and stand with their derivation in its sign-off
+The ECO of releases 1.1 and 1.2 was tried first (run 22). The equivalence
+checker finds 896 registers whose next state differs between the netlists
+synthesized from 2.1's and 2.2's sources, 71 of them new, and 51 of 2.1's
+registers that 2.2 no longer has (the compare copy of GAIN_0, ``irq_core``,
+the core's copy of IRQ_ENABLE and the bus side's copy in the held settings
+word, and the old interrupt synchronizer). Most are the 576 bits of the
+running totals, whose clear now also takes a store cut off by ``est_enable``
+or alignment, and the lanes' read side, whose flush and overflow terms
+change. Their fan-in cones hold 3,755 cells. The ECO stage copied them into
+2.1's routed layout beside the locked 2.1 cells, removed the 51 registers
+with their scan links bridged, and repaired and routed in five rounds, but
+setup at SS stayed 107 ps short on the read pointers, where the new cones
+of the four lanes' overflow and flush terms run across the die. So 2.2 is
+laid out anew with 2.1's layout settings behind 2.1's outline, pins and pin
+order, as 2.0 was, and the ECO stays available for comparison
+(``ECO_LAYOUT_2.2=eco``). The lanes' write sides do not change, but their
+capture flops are placed and clocked anew with the rest, so they are held
+to the lane spread target rather than to 2.1's cells. 2.2's own goals
+(placed cells and power against 2.1's) are derived from the trial netlist's
+difference to 2.1's and stand with the derivation in its sign-off
 configuration, ``signoff/tiadc_corrector_22.toml``.
+
+The sign-off bench takes twelve runs at most, and 2.1's tests fill them.
+Until 2.2's seven tests are folded into those runs, they run apart
+(``make rulings-tests``, in CI), so the sign-off's coverage and mutants do
+not count them yet.
 
 Power grid
 ~~~~~~~~~~

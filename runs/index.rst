@@ -43,6 +43,8 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
        (l)                         (l)
 21     releases 1.0 to 2.1, make   sign-off     +29.1     0         +3.8       0         0      8,216        51,745
        signoff-all, --release (m)
+22     release 2.2 as an ECO on    ECO routed   -107.2    --        +4.4       --        0      --           --
+       2.1, stopped (n)            (n)
 =====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
@@ -69,6 +71,9 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
     after placement, and its figures were not taken.
 (m) Every release built and signed off again, each final DEF run 18's; the
     row gives release 2.1's.
+(n) The ECO stage's own timing on its extracted wires after five repair
+    rounds; 3,860 cells added and 3,046 removed. No layout check or
+    sign-off ran on it.
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_committed_flow.rst``,
@@ -78,7 +83,8 @@ Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``13_release_1_2.rst``, ``14_measurement_1_2.rst``,
 ``15_release_2_0.rst``, ``16_lane_reset_cause.rst``,
 ``17_release_2_1_eco.rst``, ``18_release_2_1.rst``,
-``19_signoff_2_1.rst``, ``20_ci_lanes.rst``, ``21_signoff_all.rst``. Runs 05
+``19_signoff_2_1.rst``, ``20_ci_lanes.rst``, ``21_signoff_all.rst``,
+``22_release_2_2_eco.rst``. Runs 05
 to 13, 15, 17 to 19 and 21 give
 sign-off's figures with extracted parasitics. The DRC column of runs 05, 06 and 08 to 13
 counts judged markers (about

@@ -133,7 +133,7 @@ eco-case: $(ECO_PATCHED)
 # Release copies of the next release's views and of its list of removed cells
 eco-release-views: $(ECO_PATCHED)
 	+$(ECO_MAKE) release-views
-	cp $(ECO_DIR)/backend/eco_removed.toml $(ECO_SIGNOFF_CONFIG:.toml=.removed.toml)
+	$(if $(filter new,$(ECO_LAYOUT_$(NEXT_RELEASE))),,cp $(ECO_DIR)/backend/eco_removed.toml $(ECO_SIGNOFF_CONFIG:.toml=.removed.toml))
 
 # Every release's sign-off: this release's layout, then each release after
 # it. Release 2.0's layout needs only the patched sources, so the first

@@ -264,6 +264,51 @@ rest on the kit's typical-only abstract views and are estimates.
      - 104 flops, 21 clock cells, 25 nets: 0 changed, wires too
      - ``make eco-eco-new-eco-capture-clocks``, ``capture-clock-wires``
 
+Release 2.2 (not yet released)
+------------------------------
+
+Release 2.2 is release 2.1's design changed by a fourth patch,
+``eco/rulings.patch``, which fixes the five faults of 2.1's functional review
+(rows X1 to X5) and the two points it noted, by the rulings of the
+specification's release 2.2 section. The fix plan was reviewed before the
+patch was written, and its findings (rows Y1 to Y7) changed the plan. Its
+layout and sign-off configuration are ready and its development build signs
+off (run 23), but it has not yet been built from a clean clone under the
+release bars, so 2.1 stays the handed-off release.
+
+Patch
+  RTL changes in ``tiadc_lane_align`` (a lane reset flushes every reader
+  until the reset lane's reader restarts, a level overflow during that
+  search is quiet and drops the head, and count alignment waits for the
+  lanes' next start), ``tiadc_corrections`` and ``tiadc_estimator`` (GAIN_0's
+  write strobe, a store cut off by ``est_enable`` or alignment discarded),
+  ``tiadc_est_step`` (settings taken at the start, a loss of alignment
+  cancels), ``tiadc_snapshot`` (a bus capture request waits for alignment),
+  ``tiadc_core_regs`` and ``tiadc_ahb_slave`` (``irq`` from synchronized
+  EVENTS and the IRQ_ENABLE in force), the interrupt's crossing bound, and
+  seven bench tests. The five review cases pass unchanged on 2.2's sources
+  (``make review-cases-22``, in CI) and still fail on 2.1's (``make -k
+  review-cases``).
+
+Layout
+  An ECO on 2.1's routed layout was tried first and stopped 107 ps short of
+  setup at SS on the lanes' read side (run 22), so 2.2 is laid out anew with
+  2.1's layout settings behind 2.1's outline, pins and pin order, as 2.0 was
+  (``build/eco/eco/new/eco/eco/``). The abstract and pin order equal 2.1's.
+
+Sign-off configuration
+  ``signoff/tiadc_corrector_22.toml``, with the locked limits, a ``[frozen]``
+  table that starts from 2.1's routed DEF and keeps ports, pins, pin order
+  and outline, goals derived from the trial netlist's difference to 2.1's
+  (placed cells at most 52,385, power at most 90.54 mW), and 2.1's
+  crossings with the interrupt's now naming the EVENTS bits.
+
+Open in 2.2: the release run of ``make signoff`` and of ``make signoff-all``,
+the final DEF's hash in ``runs/final_defs.sha256``, the functional review of
+2.2, and the folding of 2.2's seven bench tests into the sign-off bench's
+twelve runs (they run apart in CI, so coverage and mutants do not count
+them yet).
+
 Release 2.1
 -----------
 

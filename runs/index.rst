@@ -45,6 +45,9 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
        signoff-all, --release (m)
 22     release 2.2 as an ECO on    ECO routed   -107.2    --        +4.4       --        0      --           --
        2.1, stopped (n)            (n)
+23     release 2.2, new layout     sign-off     +34.5     0         +2.1       0         0      8,245        51,492
+       behind 2.1's abstract,
+       development (o)
 =====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
@@ -74,6 +77,7 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
 (n) The ECO stage's own timing on its extracted wires after five repair
     rounds; 3,860 cells added and 3,046 removed. No layout check or
     sign-off ran on it.
+(o) Recorded with ``--record``; not yet a release run.
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_committed_flow.rst``,
@@ -84,7 +88,7 @@ Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``15_release_2_0.rst``, ``16_lane_reset_cause.rst``,
 ``17_release_2_1_eco.rst``, ``18_release_2_1.rst``,
 ``19_signoff_2_1.rst``, ``20_ci_lanes.rst``, ``21_signoff_all.rst``,
-``22_release_2_2_eco.rst``. Runs 05
+``22_release_2_2_eco.rst``, ``23_release_2_2_layout.rst``. Runs 05
 to 13, 15, 17 to 19 and 21 give
 sign-off's figures with extracted parasitics. The DRC column of runs 05, 06 and 08 to 13
 counts judged markers (about
@@ -98,4 +102,5 @@ failed only on crossings that the configuration did not yet list (the core's
 live flag and the lane resets' redundant term, both listed since), and those
 of release 2.0's layout (``tiadc_corrector_20``), recorded before run 15 by a
 whole development sign-off of the same layout, and those of release 2.1's
-layout (``tiadc_corrector_21``), recorded by run 17.
+layout (``tiadc_corrector_21``), recorded by run 17, and those of release 2.2's
+new layout (``tiadc_corrector_22``), recorded by run 23.

@@ -56,16 +56,20 @@ The make targets run in 2.1's build folder as `make eco-eco-new-eco-<target>`.
 Release 2.1 is signed off: `SIGNOFF PASS tiadc_corrector_21: 31 passed; not
 applicable: antenna, levels, faults` under the release bars, with every
 project check of its layout, from a clean clone of commit 86c12fa in run 18
-and again by `make signoff`, which now builds 2.1 alone, in run 19.
+and again by `make signoff`, which then built 2.1 alone, in run 19.
 `make signoff-all` built and signed off every release again in run 21, each
-final DEF byte for byte run 18's. `signoff/pending` holds
+final DEF byte for byte run 18's. Release 2.2, which fixes the five faults
+below, is laid out anew behind 2.1's abstract and its development build
+signs off (run 23, after its ECO on 2.1's layout stopped short of setup in
+run 22), but it is not released until its release run. `signoff/pending` holds
 `release-2.0:lane-reset-waiver`, a missed target of release 2.0 alone that
 2.1 closes, and the five faults that the functional review of 2.1 showed
 (review rows X1 to X5, each with a failing case, `make -k review-cases`): a
 lane reset just after another lane's markers leaves the lanes unaligned, a
 GAIN_0 write keeps a block, a step size written during a decision changes
 it, an enable that falls during a store keeps the block, and a capture asked
-for before alignment is dropped. None is fixed in 2.1. Among the other open
+for before alignment is dropped. None is fixed in 2.1, and all five are
+fixed in 2.2's sources. Among the other open
 items are the SRAM figures, which are estimates, a bus snapshot read after a
 bus reset that can wait up to 512 core cycles, a core_clk stop under 16
 cycles that may add latency until the next reset, and the hold margins of
@@ -76,10 +80,11 @@ the delay cells, which were not derived again. The full list is in
 
 | Command | What it does | Time |
 |---|---|---|
-| `make ci` | the test command (`.ci/run` installs what it needs and calls it): release 1.0's sign-off checks on sources with mutants and coverage, release 2.0's flow through placement with its proofs, floorplan and scan check and early sign-off, `lock`, `design` and `bench` of 2.0 and 2.1, the model, the latency and four-state runs and the failing cases of 1.1 and 1.2, in five lanes side by side | 6.6 min (run 20) |
-| `make signoff` | release 2.1 from 1.2's patched sources through 2.0's layout and 2.1's ECO, every project check of 2.1's layout, 2.1's sign-off, and its final DEF against run 18's | 50.8 min (run 19) |
-| `make signoff-all` | every release from 1.0 to 2.1, each with its checks and sign-off, and the five final DEFs against run 18's | 92.5 min (run 21); 208.5 min in run 18, as `make signoff` at 86c12fa |
-| `make -k review-cases` | the five failing cases of the review of 2.1, outside CI | seconds |
+| `make ci` | the test command (`.ci/run` installs what it needs and calls it): release 1.0's sign-off checks on sources with mutants and coverage, release 2.0's flow through placement with its proofs, floorplan and scan check and early sign-off, `lock`, `design` and `bench` of 2.0, 2.1 and 2.2, the model, the latency and four-state runs, the failing cases of 1.1 and 1.2, and the five review cases and seven tests on 2.2's sources, in six lanes side by side | 8.6 min beside a sign-off (run 23); 6.6 min before 2.2 (run 20) |
+| `make signoff` | release 2.2 from 1.2's patched sources through 2.0's layout, 2.1's ECO and 2.2's new layout, every project check of 2.2's layout, 2.2's sign-off, and its final DEF against the recorded one | not yet run; 50.8 min for 2.1 alone (run 19) |
+| `make signoff-all` | every release from 1.0 to 2.2, each with its checks and sign-off, and the final DEFs against the recorded ones | not yet run with 2.2; 92.5 min to 2.1 (run 21) |
+| `make -k review-cases` | the five failing cases of the review of 2.1 on 2.1's sources, outside CI | seconds |
+| `make review-cases-22`, `make rulings-tests` | the same five cases and 2.2's seven bench tests on 2.2's sources, in CI | seconds |
 
 Run the sign-offs as `make -j 4 signoff SIGNOFF_ARGS=--release THREADS=8`
 (or `signoff-all`) with `build/` pointing at an empty folder. The recorded

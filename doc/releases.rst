@@ -891,3 +891,22 @@ X4 do not build.
   shown; review row X4).
 * A capture requested before the lanes align is dropped without a trace
   (review row X5).
+
+All five are fixed in release 2.2's sources (``make review-cases-22``, in
+CI), which are not yet released.
+
+Release 2.2, not yet released
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Its seven bench tests run apart from the sign-off bench (``make
+  rulings-tests``, in CI), because 2.1's tests fill the bench's twelve runs,
+  so coverage and mutants do not count them. One of the two new mutant
+  survivors of run 23, the lane reset term that sets the search flag, is
+  reached only by one of them (run 23; ``signoff/pending``).
+* The sweeps of review rows Y1, Y2 and Y4 pass on 2.1 as well, and the
+  step-size and dead-band writes of ``test=settings_decision`` do not tell
+  2.1 from 2.2, whose difference there only review case X3 shows.
+* The alignment's blanking after a lane reset leaves less than a core cycle
+  of margin against an early marker at the worst lane skew, by the
+  derivation in ``tiadc_lane_align`` (rows Y1, X1).
+* No release run, DEF hash or functional review yet (``signoff/pending``).

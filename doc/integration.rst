@@ -69,7 +69,7 @@ All four kinds of reset are independent. A typical start-up is:
    later. Set ``CTRL[0]`` to start the estimator.
 
 After a core reset alone the block re-aligns from the lane entry counts with no
-new marker. After a lane reset or a FIFO overflow or underflow it needs new
+new marker, but not after a lane reset until the lanes have started again. After a lane reset or a FIFO overflow or underflow it needs new
 markers on all four lanes, so the converter must be reset (or must resend its
 marker) and software sees ``EVENTS[0]`` and, when enabled, ``irq``.
 

@@ -72,7 +72,7 @@ Register map
 
 Offsets are in bytes. Registers below 0x100 are in the hclk domain and answer
 without the core. Registers from 0x100 are in the core and are reached through
-the bus crossing.
+the bus crossing. Bits above a field read 0.
 
 Bus-side registers
 ~~~~~~~~~~~~~~~~~~
@@ -102,16 +102,22 @@ Offset      Name          Access  Fields                                        
                                   [7] snapshot valid
 0x104       EVENTS        W1C     [0] alignment lost, [4:1] FIFO overflow lane k,         0
                                   [8:5] FIFO underflow lane k, [12:9] over-range seen
-                                  on lane k, [13] block done, [14] snapshot done,
+                                  on lane k (a sample with its over-range bit that
+                                  leaves the FIFO in an aligned run, the marker not
+                                  counted), [13] block done, [14] snapshot done (the
+                                  end of every capture, the estimator's too),
                                   [15] block discarded
 0x108       SNAP_CTRL     RW      write [0] = 1 starts a capture; read [0] capture        0
                                   busy, [1] snapshot valid, [2] last capture aborted
 0x10C       BLOCKS        RO      [15:0] blocks done, [20:16] valid slots n               0
-0x140+4k    DELAY_k       RW      [9:0] signed delay code of lane k (lane 0 reads 0)      0
+0x140+4k    DELAY_k       RW      [9:0] signed delay code of lane k. DELAY_0 reads 0      0
+                                  and ignores writes, and a write to it is no correction
+                                  write (it discards no block and cancels no decision)
 0x150+4k    GAIN_k        RW      [15:0] gain of lane k, 1.0 = 0x8000                     0x00008000
 0x160+4k    OFFSET_k      RW      [11:0] signed offset of lane k in output LSBs           0
 0x200+8i    TOTAL_i       RO      running total i = 0..11, 64-bit, sign-extended          0
-0x2000      STATS         RO      statistics memory, 256 words of 64 bits                 undefined
+0x2000      STATS         RO      statistics memory, 256 words of 64 bits; M and P        undefined
+                                  sign-extended to 64 bits, Q zero-extended
 0x4000      SNAPSHOT      RO      snapshot memory, 2,048 words of 64 bits                 undefined
 ==========  ============  ======  ======================================================  ===========
 
@@ -146,16 +152,22 @@ bus write to a correction and an              the bus value is stored; the estim
 estimator step in the same cycle              that cycle still apply; the estimator goes on from the
                                               written value
 bus write to a correction while a block is    the block is discarded. GAIN_0 counts as a correction
-being processed                               here, also when the value written equals the old one
+captured or processed                         here, also when the value written equals the old one
+bus write to a correction at any time         the valid slots and the totals are cleared, also when no
+                                              block is in progress
+new capture while a block is processed        the block is discarded. The valid slots and the totals stay
+                                              as they were
 bus write to a correction during a decision   the decision is cancelled and none of its steps apply
 bus write to a step size, dead band or        the corrections are unchanged; the new setting applies
 enable                                        from the next decision. A decision uses the settings in
                                               force in the core when it begins, until it commits, so
                                               ``est_enable`` falling during a decision does not cancel it
 ``est_enable`` falls or the lanes lose        the block is discarded: EVENTS[15] is set and EVENTS[13]
-alignment before a store's last write         is not, BLOCKS does not count it, and the whole statistics
-                                              state is cleared (valid slots 0, every total 0), because
-                                              the slot and the totals already hold part of the block
+alignment during a block's capture or         is not, and BLOCKS does not count it. The valid slots and
+processing, before its store                  the totals stay as they were
+``est_enable`` falls or the lanes lose        the block is discarded as above, and the whole statistics
+alignment during a block's store, before its  state is cleared (valid slots 0, every total 0), because
+last write                                    the slot and the totals already hold part of the block
 ``est_enable`` falls after a store's last     the block counts
 write
 bus read of a correction                      the live value
@@ -166,7 +178,8 @@ bus read of the snapshot during a capture     the memory word as it is; the orde
                                               a whole snapshot
 bus read of the snapshot against the          the estimator reads first; the bus read waits at most
 estimator                                     four core cycles
-capture request while a capture is busy       ignored
+capture request while a capture is busy       a bus request is ignored. A request of the estimator waits
+                                              for that capture and processes its snapshot
 bus capture request while the lanes are not   kept. SNAP_CTRL[0] reads 1 from the request, SNAP_CTRL[1]
 aligned                                       keeps its value, and the capture starts at the first aligned
                                               frame. A second request while it waits is ignored. The
@@ -201,7 +214,9 @@ snapshot read abandoned by hresetn during a   the first snapshot read after the 
 capture                                       abandoned read as well as for its own macro, up to 512
                                               core cycles (417 ns, 125 hclk cycles at 1228.8 MHz)
 pulse on hresetn between hclk edges           none
-lane reset                                    alignment is lost, EVENTS[0] is set, ``ddc_valid`` falls
+lane reset                                    alignment is lost, EVENTS[0] is set, ``ddc_valid`` falls.
+                                              Frames read before the core sees the reset may still be
+                                              sent, in order, and none read after it is sent
 lane reset while the lanes are not aligned    no EVENTS bit is set
 lane reset during the marker search of an     every reader drops what it holds, so the lanes align on the
 earlier lane reset (before, on or after its   markers sent after the last lane reset. A marker that
@@ -212,8 +227,9 @@ overflow of a lane while it waits in the      no EVENTS bit; that lane drops its
 search that a lane reset started              on
 core_clk stop during that search              the stall flags set the overflow bits as in the table of
                                               core clock stops, and the lanes must be reset
-core reset during that search                 no count alignment; the lanes align on the next lane
-                                              reset's markers
+core reset during that search                 no count alignment. The lanes align on markers that reach
+                                              the FIFOs after the core reset, and otherwise on the next
+                                              lane reset's markers
 ``core_rst_n`` with a capture request         the request is dropped, SNAP_CTRL reads 0
 waiting
 ``hresetn`` or a lane reset with a capture    the request keeps waiting, SNAP_CTRL[0] reads 1

@@ -356,7 +356,11 @@ decides a step for every correction from the totals, all in the same cycle:
 
 Each of the ten quantities keeps its own step exponent ``e``, which starts at
 its kind's ``step_max``. When a quantity steps in the direction opposite to its
-last step, its exponent first drops by one, but not below ``step_min``. Results
+last step, its exponent first drops by one, but not below ``step_min``. A
+quantity with no last direction (after a core reset or a bus write of its
+correction) steps with the ``step_max`` in force. Otherwise a change of
+EST_STEP keeps its exponent, and a reversal lowers it by one only while it is
+above ``step_min``. Results
 are clamped to the register ranges (delay -512 to 511, gain 0 to 65535, offset
 -2048 to 2047). If any correction changed, every slot valid bit and every total
 is cleared, so the next decision rests on blocks measured wholly at the new
@@ -412,7 +416,8 @@ Each domain has its own active-low reset.
   estimator state, the slot valid bits and totals, the sticky events, and sets
   the corrections to delay 0, gain 1.0, offset 0. The lane write sides keep
   running, so after release the core aligns from the entry counts if every lane
-  has seen a marker, and waits for markers otherwise. The register block keeps
+  has seen a marker, and waits for markers otherwise. After a lane reset the
+  counts are not used until the lanes have started again. The register block keeps
   its settings, and the core takes a fresh copy of them when its reset ends. A
   bus access that needs the core gets an ERROR response once the core reset is
   seen in the hclk domain.
@@ -780,7 +785,7 @@ Lane reset during the marker search (X1)
   ``ddc_valid`` stay as they were.
 
 GAIN_0 (X2)
-  GAIN_0 is a correction register like the other eleven in every rule of the
+  GAIN_0 is a correction register like the other ten in every rule of the
   interface. A bus write to it during a block's processing discards the
   block, and during a decision it cancels that decision, as the others do.
   ``tiadc_corrections`` sends the write strobe of GAIN_0 to the estimator

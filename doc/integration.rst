@@ -74,7 +74,12 @@ markers on all four lanes, so the converter must be reset (or must resend its
 marker) and software sees ``EVENTS[0]`` and, when enabled, ``irq``.
 
 ``core_rst_n`` and the lane resets are asynchronous and may be asserted at any
-time. ``hresetn`` is sampled by hclk and is timed like the other bus inputs.
+time, for any width. The clear pin of a synchronizer's first flop catches each
+one, and from release 2.2 the logic behind it takes the assertion on the next
+edge of its clock, so a reset asserted while that clock is stopped takes
+effect at its first edges. Only the core side of the bus handshakes and the
+sample stream stop at once. ``hresetn`` is sampled by hclk and is timed like
+the other bus inputs.
 From release 1.1 the core side of the bus handshakes takes the sampled bus
 reset as well, through a reset synchronizer of its own, so core_clk may stop
 and restart at any time around a bus reset. Release 1.0 asked for core_clk to
@@ -163,13 +168,13 @@ enter. The top's SDC must replace these checks on the block's pins:
 =====================  ====================================  ==========  ==========================================
 Pin                    Into                                  Bound       Reason
 =====================  ====================================  ==========  ==========================================
-``core_rst_n``         core reset synchronizer               813.8 ps    asynchronous assertion, reaching only the
-                                                                         synchronizer's clear pins, which release
-                                                                         the reset on core_clk
+``core_rst_n``         core's reset synchronizers            813.8 ps    asynchronous assertion, reaching only the
+                       (core and bus handshakes)                         synchronizers' clear pins. Their flops
+                                                                         take the reset on core_clk
 ``core_rst_n``         bus domain's two-flop synchronizer    813.8 ps    tells the bus that the core is in reset
 ``lane{k}_rst_n``      lane ``k`` reset synchronizer         1627.6 ps   asynchronous, released on ``fwd_clk{k}``
-``lane{k}_rst_n``      core's lane ``k`` reset synchronizer  813.8 ps    holds the lane's read side, released on
-                                                                         core_clk
+``lane{k}_rst_n``      core's lane ``k`` reset               813.8 ps    holds the lane's read side and stops the
+                       synchronizers                                     sample stream, released on core_clk
 =====================  ====================================  ==========  ==========================================
 
 Each path is bounded by ``set_max_delay -ignore_clock_latency`` with the
@@ -290,10 +295,6 @@ Clock       Clock pins   SS: earliest, mean, latest (ps)  FF: earliest, mean, la
 core_clk    9,050        205.7, 232.6, 314.6              123.7, 143.4, 181.6
 hclk        255          93.6, 106.4, 119.5               54.1, 63.0, 71.4
 ==========  ===========  ===============================  ===============================
-
-The worst hold slack inside the block is 8.9 ps at FF in release 1.1
-(sign-off of run 12), so the advice above to time hold through the block flat
-holds for it too.
 
 Release 1.2
 -----------

@@ -101,7 +101,7 @@ Alignment runs in one of two ways.
   latest one, and alignment then waits for markers.
 
 Once every lane holds and the lowest lane level has reached the start level of
-3 entries, all four read pointers advance together by one entry every second
+2 entries, all four read pointers advance together by one entry every second
 core cycle. The serializer sends the first half of the entries in one cycle and
 the second half in the next, so the correction path gets one sample of every
 lane in every core cycle. Equal counts mean equal sampling instants, because the
@@ -121,7 +121,7 @@ Figures of the alignment:
 ================================================  ==============================
 Figure                                            Value
 ================================================  ==============================
-start level (lowest lane, seen by the reader)     3 entries
+start level (lowest lane, seen by the reader)     2 entries
 overflow flag (any lane, seen by the reader)      7 entries or more
 tolerated marker skew between lanes               2 entries (2 forwarded-clock periods, 3.26 ns)
 tolerated drift of each lane after alignment      +/- 1 entry (1.63 ns)
@@ -130,10 +130,17 @@ marker after lane reset release                   4 or more forwarded-clock risi
 
 The margins follow from the depth of 8. The pointer synchronizer lags by up to
 two entries, so a seen level of 7 can be a true level of 8, at which the writer
-overwrites the head. A lane whose marker came 2 entries early starts at a seen
-level of 5 and may drift by one entry before the overflow flag. The lane whose
-marker came last starts at 3 and may drift by one entry before its seen level
-reaches 1.
+overwrites the head. The start compare is registered and the first read comes a
+cycle after the start, when the last lane's next entry is already visible, so
+the lane whose marker came last is read at a seen level of 3. Between two reads
+a write shows one entry more. A lane whose marker came 2 entries earlier is read
+at up to 5, because the pointer synchronizer rounds its lead up to whole core
+cycles, and less than one entry of early drift takes its seen level to 6 at
+most, below the overflow flag. The last lane may drift one entry late and is
+then read at 2, with one entry left before the underflow at a read. In the
+bench's drift test (``test=lane_drift``, 17 cases at the skew limit with one
+entry of drift either way) the seen levels of an aligned run stay between 1 and
+6.
 
 Core clock watch
 ~~~~~~~~~~~~~~~~
@@ -449,11 +456,38 @@ Each domain has its own active-low reset.
   or later.
 
 All flops other than the reset synchronizers reset synchronously, because ASAP7
-has no scan flop with an asynchronous reset. In test mode each reset
-synchronizer's output is bypassed by its reset port. From release 2.1 the
-bypass mux is one instantiated OA22 cell, so that with test_mode low the raw
-reset reaches the synchronized reset only through an input that test_mode
-holds (release 2.1 below).
+has no scan flop with an asynchronous reset, so each reset must reach them at
+a clock edge. A reset synchronizer catches its raw reset on the clear pin of
+its first flop, which holds a pulse of any width, and its second flop takes
+the assertion and the release on the next clock edges. The logic behind it
+sees both at one edge, on paths that are timed as any other. On assertion the
+second flop alone resolves the first one's fall, with the slack of those
+paths as its resolution time. A third flop would delay the release by a
+cycle, which the blanking after a lane reset (release 2.2 below) cannot
+take.
+
+Two jobs must be done at the first edge of a core_clk that was stopped, so
+their synchronizers clear the second flop at once as well:
+
+* A core or bus reset blocks the core side of the bus handshakes
+  (``u_handshake_rst_sync``, ``u_bus_rst_sync``), so that no step of an
+  abandoned access takes effect when core_clk restarts.
+* A lane reset stops the sample stream (``u_stream_rst_sync0`` to ``3``), so
+  that no entry read when core_clk restarts is sent.
+
+Such a reset falls between clock edges, so an edge can find only some of the
+flops behind it reset. It reaches only flops that each decide a whole step
+on their own (the handshakes' requests, state and strobes, and the stream's
+three valid flops), and the next edge resets them all. The settings copy is
+the one wide load of the handshakes, and it is clocked through its own clock
+gate, whose latch takes the enable once a cycle, so a partial reset loads all
+56 flops or none. ``make reset-clears`` checks on the netlist that every
+clear pin reaches no other logic.
+
+In test mode each reset synchronizer's output is bypassed by its reset port.
+The bypass mux is one instantiated OA22 cell, so that with test_mode low the
+raw reset reaches the synchronized reset only through an input that test_mode
+holds.
 
 Clocks and crossings
 --------------------
@@ -750,12 +784,15 @@ padded again.
 Release 2.2
 ~~~~~~~~~~~
 
-The functional review of release 2.1 found five ways in which the block
-breaks its own interface (review rows X1 to X5) and noted two points without
-a case. Release 2.2 fixes all seven with a fourth patch (``eco/rulings.patch``),
-made as a functional ECO on 2.1's routed layout like releases 1.1 and 1.2.
-The rulings below settle what the interface left open, and the interface's
-tables give the outcome of each case.
+Release 2.2 mends the known faults of 2.1: five ways in which it breaks its own
+interface (review rows X1 to X5), two points that the review noted without a
+case, FIFO margins that a lane's drift within the stated figures could exceed,
+and resets whose assertion reached some flops of one function at an edge and
+the rest at the next. It takes 2.1's sources with two patches,
+``eco/rulings.patch`` and ``eco/alignment_resets.patch``, and is laid out anew
+with 2.1's layout settings behind 2.1's outline, pins and pin order, as 2.0
+was. The rulings below settle what the interface left open, and the
+interface's tables give the outcome of each case.
 
 Lane reset during the marker search (X1)
   A lane reset restarts alignment on all four lanes, because the converter
@@ -844,32 +881,30 @@ EVENTS clear against a new event in the same cycle
   The new event stays set, as in every release before. Only the interface
   changes.
 
-The ECO of releases 1.1 and 1.2 was tried first (run 22). The equivalence
-checker finds 896 registers whose next state differs between the netlists
-synthesized from 2.1's and 2.2's sources, 71 of them new, and 51 of 2.1's
-registers that 2.2 no longer has (the compare copy of GAIN_0, ``irq_core``,
-the core's copy of IRQ_ENABLE and the bus side's copy in the held settings
-word, and the old interrupt synchronizer). Most are the 576 bits of the
-running totals, whose clear now also takes a store cut off by ``est_enable``
-or alignment, and the lanes' read side, whose flush and overflow terms
-change. Their fan-in cones hold 3,755 cells. The ECO stage copied them into
-2.1's routed layout beside the locked 2.1 cells, removed the 51 registers
-with their scan links bridged, and repaired and routed in five rounds, but
-setup at SS stayed 107 ps short on the read pointers, where the new cones
-of the four lanes' overflow and flush terms run across the die. So 2.2 is
-laid out anew with 2.1's layout settings behind 2.1's outline, pins and pin
-order, as 2.0 was, and the ECO stays available for comparison
-(``ECO_LAYOUT_2.2=eco``). The lanes' write sides do not change, but their
-capture flops are placed and clocked anew with the rest, so they are held
-to the lane spread target rather than to 2.1's cells. 2.2's own goals
-(placed cells and power against 2.1's) are derived from the trial netlist's
-difference to 2.1's and stand with the derivation in its sign-off
-configuration, ``signoff/tiadc_corrector_22.toml``.
+Start level
+  The readers start when every lane holds and the lowest seen level has
+  reached 2 entries, one less than before, because a lane whose marker came 2
+  entries early could reach the overflow flag with less than one entry of
+  drift (see Lane alignment for the margins). The latency from the FIFO read
+  to the port does not change.
 
-The sign-off bench takes twelve runs at most, and 2.1's tests fill them.
-Until 2.2's seven tests are folded into those runs, they run apart
-(``make rulings-tests``, in CI), so the sign-off's coverage and mutants do
-not count them yet.
+Reset assertion
+  The reset synchronizers of the core reset and of the lane resets take the
+  assertion on a clock edge, and only the handshakes and the sample stream
+  keep a reset that acts at once (see Resets). Before, a reset fell between
+  edges into every flop behind it, so a lane reset could move the reader's
+  state without setting EVENTS[0], and a bus reset could leave the core a
+  settings word that software never wrote.
+
+2.2's own goals (placed cells and power against 2.1's) are derived from the
+trial netlist's difference to 2.1's and stand with the derivation in its
+sign-off configuration, ``signoff/tiadc_corrector_22.toml``. The lanes' capture
+flops are placed and clocked anew with the rest, so they are held to the lane
+spread target rather than to 2.1's cells.
+
+The sign-off bench takes twelve runs at most, and 2.1's tests fill them. 2.2's
+nine tests run apart (``make release-tests-22``, in CI), so the sign-off's
+coverage and mutants do not count them.
 
 Power grid
 ~~~~~~~~~~

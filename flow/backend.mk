@@ -124,11 +124,6 @@ $(ECO_CONES): $(NETLIST) $(ECO_REGISTERS) flow/eco_cones.tcl flow/config.tcl flo
 	@grep -h "^eco cones" $(BACKEND_DIR)/eco_cones.log
 endif
 
-# Release 2.2 copies cones like 1.1 and 1.2, and is held to the wires of the
-# capture clocks and to its hold cells as 2.1 was.
-ECO_LAYOUT_CHECKS_2.2 := holds holds-selftest capture-clock-wires
-ECO_LAYOUT_CHECKS += $(ECO_LAYOUT_CHECKS_$(RELEASE))
-
 $(BACKEND_DIR)/final.sha256: $(ECO_START) $(ECO_CONES) flow/eco.tcl flow/eco_releases.tcl $(BACKEND_COMMON) FORCE
 	$(call update_stamp,$(LAYOUT_ENV) $(PNR))
 else

@@ -9,8 +9,9 @@
 # holds 1.2, and make eco-eco-<target> runs a target of 1.2's folder.
 # Release 2.1 is an ECO on release 2.0, which is laid out anew beside 1.2
 # (flow/relayout.mk): its folder is build/eco/eco/new/eco, and make
-# eco-eco-new-eco-<target> runs a target there. Release 2.2 is an ECO on 2.1,
-# in build/eco/eco/new/eco/eco (make eco-eco-new-eco-eco-<target>).
+# eco-eco-new-eco-<target> runs a target there. Release 2.2 takes 2.1's
+# sources with two more patches and is laid out anew behind 2.1's abstract, in
+# build/eco/eco/new/eco/eco (make eco-eco-new-eco-eco-<target>).
 
 RELEASE ?= 1.0
 SOURCE_ROOT ?= .
@@ -25,7 +26,7 @@ NEXT_RELEASE := $(NEXT_RELEASE_$(RELEASE))
 ECO_PATCH_1.1 := eco/bus_reset.patch
 ECO_PATCH_1.2 := eco/core_clk_stop.patch
 ECO_PATCH_2.1 := eco/lane_reset_mux.patch
-ECO_PATCH_2.2 := eco/rulings.patch
+ECO_PATCH_2.2 := eco/rulings.patch eco/alignment_resets.patch
 ECO_CONFIG_1.1 := signoff/$(TOP)_eco.toml
 ECO_CONFIG_1.2 := signoff/$(TOP)_eco12.toml
 ECO_CONFIG_2.1 := signoff/$(TOP)_21.toml
@@ -33,10 +34,8 @@ ECO_CONFIG_2.2 := signoff/$(TOP)_22.toml
 # Release 2.1 keeps release 2.0's layout settings and may have no more hold
 # cells than 2.0's 1,770.
 HOLD_BUFFER_LIMIT_2.1 := 1770
-# Release 2.2, laid out anew, is bounded as 2.0 was. As an ECO it could add
-# at most one hold cell for each of the 896 registers whose input it changes
-# to 2.1's 1,770.
-HOLD_BUFFER_LIMIT_2.2 = $(if $(filter new,$(ECO_LAYOUT_2.2)),2000,2666)
+# Release 2.2, laid out anew, is bounded as 2.0 was.
+HOLD_BUFFER_LIMIT_2.2 := 2000
 ECO_CASE_ARGS_1.1 := +test=bus_reset_stopped +period_ns=0.8138
 ECO_CASE_ARGS_1.2 := +test=core_clk_stop +period_ns=0.8138
 ECO_CASE_FAILURE_1.1 := reads .*expected
@@ -65,7 +64,7 @@ $(ECO_SRC)/inputs.sha256: $(ECO_PATCH) $(shell find $(ECO_SOURCE_PATHS) -type f 
 $(ECO_PATCHED): $(ECO_SRC)/inputs.sha256
 	rm -rf $(ECO_SOURCES:%=$(ECO_SRC)/%)
 	cp -r $(ECO_SOURCE_PATHS) $(ECO_SRC)/
-	patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	for patch_file in $(ECO_PATCH); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO_SRC) < $$patch_file || exit 1; done
 	python3 eco/design_paths.py $(ECO_SRC) < $(ECO_SRC)/design.json > $(ECO_DESIGN)
 	cd $(ECO_SRC) && find $(ECO_SOURCES) -type f | sort | xargs sha256sum > $(abspath $@)
 
@@ -73,11 +72,10 @@ eco-sources: $(ECO_PATCHED)
 
 # The patched design in its own build folder
 # ECO_START names the routed database of this release, which the ECO stage
-# starts from. Release 2.2's change proved too large for an ECO on 2.1's
-# layout (run 22), so 2.2 is laid out anew with 2.1's layout settings behind
-# 2.1's outline and pins, as 2.0 was. ECO_LAYOUT_2.2=eco runs the ECO again.
-ECO_LAYOUT_2.2 ?= new
-ifeq ($(ECO_LAYOUT_$(NEXT_RELEASE)),new)
+# starts from. Release 2.2 is laid out anew with 2.1's layout settings behind
+# 2.1's outline and pins, as 2.0 was.
+NEW_LAYOUT_RELEASES := 2.2
+ifneq ($(filter $(NEXT_RELEASE),$(NEW_LAYOUT_RELEASES)),)
 ECO_LAYOUT_VARS = ECO_START= ECO_START_CHAINS= FLOORPLAN_START=$(ECO_DIR)/pnr/place_scan \
   FLOORPLAN_CHECK_DEF=$(ECO_DIR)/place/$(TOP)_placed.def
 else
@@ -133,7 +131,7 @@ eco-case: $(ECO_PATCHED)
 # Release copies of the next release's views and of its list of removed cells
 eco-release-views: $(ECO_PATCHED)
 	+$(ECO_MAKE) release-views
-	$(if $(filter new,$(ECO_LAYOUT_$(NEXT_RELEASE))),,cp $(ECO_DIR)/backend/eco_removed.toml $(ECO_SIGNOFF_CONFIG:.toml=.removed.toml))
+	$(if $(filter $(NEXT_RELEASE),$(NEW_LAYOUT_RELEASES)),,cp $(ECO_DIR)/backend/eco_removed.toml $(ECO_SIGNOFF_CONFIG:.toml=.removed.toml))
 
 # Every release's sign-off: this release's layout, then each release after
 # it. Release 2.0's layout needs only the patched sources, so the first

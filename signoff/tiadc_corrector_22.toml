@@ -1,10 +1,11 @@
 # tiadc_corrector release 2.2 sign-off configuration: the rulings on the
-# five faults of 2.1's functional review, on a new layout behind 2.1's
-# abstract
+# faults of 2.1, the alignment's start level and the reset synchronizers, on a
+# new layout behind 2.1's abstract
 #
-# The design is the copy of 2.1's sources with the fourth patch applied, which
-# make writes under build/eco/eco/new/eco/eco/src, synthesized, placed and
-# routed afresh there with the settings of flow/settings_2.0.tcl. The
+# The design is the copy of 2.1's sources with the rulings patch and the
+# alignment and reset patch applied, which make writes under
+# build/eco/eco/new/eco/eco/src, synthesized, placed and routed afresh there
+# with the settings of flow/settings_2.0.tcl. The
 # variable layout names the routed DEF, so that crossings can be run on
 # another netlist's DEF with -D.
 
@@ -27,15 +28,14 @@ sdc = ["build/eco/eco/new/eco/eco/src/constraints/tiadc_corrector_func.sdc"]
 name = "shift"
 sdc = ["build/eco/eco/new/eco/eco/src/constraints/tiadc_corrector_shift.sdc"]
 
-# Release 2.2's change proved too large for an ECO on 2.1's routed layout
-# (run 22), so 2.2 is laid out anew with 2.1's layout settings, as 2.0 was.
+# Release 2.2 is laid out anew with 2.1's layout settings, as 2.0 was.
 # The chip top places 2.2 where it placed 2.1, so the ports, their shapes and
 # order and the outline stay those of the routed 2.1 layout. Placement and
 # netlist are new.
 [frozen]
 start = "build/eco/eco/new/eco/final/tiadc_corrector.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.2 is a new layout of 2.1's design with the rulings patch, behind 2.1's abstract"
+reason = "release 2.2 is a new layout of 2.1's design with two patches, behind 2.1's abstract"
 
 # Release 2.1 drew 89.4306 mW on the workload with 51,745 placed cells (run
 # 17). The trial netlist of 2.2 has 3,826 cells in the new cones and 71 new
@@ -43,7 +43,9 @@ reason = "release 2.2 is a new layout of 2.1's design with the rulings patch, be
 # more. At 2.1's mean power per cell that is 320 x 89.4306 mW / 51,745 =
 # 0.55 mW. Twice the cells and twice the power allow for the buffers and
 # wires that a layout adds, so the bounds are 51,745 + 640 = 52,385 placed
-# cells and 89.4306 + 1.11 = 90.54 mW.
+# cells and 89.4306 + 1.11 = 90.54 mW. The alignment and reset patch adds ten
+# synchronizer flops with five bypass cells, a clock gate and a few gates,
+# about 30 cells, which that allowance covers.
 [[goal]]
 figure = "power_mw"
 max = 90.54
@@ -103,7 +105,7 @@ reason = "the bus side follows the raw core reset through a two-flop synchronize
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
-reason = "asynchronous resets, asserted at any time and released through reset synchronizers in each domain they reach"
+reason = "asynchronous resets, asserted at any time; each clears the first flop of a reset synchronizer in each domain it reaches, whose second flop takes the assertion and the release on that clock, and the synchronizers of the bus handshakes and of the sample stream clear their second flop at once too"
 
 [[crossing]]
 scheme = "reset"

@@ -67,23 +67,37 @@ $(REVIEW_CASES:%=review-case-%): review-case-%: eco-eco-new-eco-sources
 
 # Release 2.2's own bench tests, one run each on 2.2's patched sources
 # The sign-off bench takes twelve runs at most, which 2.1's tests fill, so
-# these run here until they are folded into those runs.
-RULINGS_TESTS := lane_reset_search gain0 settings_decision store_abort early_capture irq_bus_reset events_clear
-RULINGS_DIR := $(BUILD)/rulings_tests
-RULINGS_BENCH_FILES_22 = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVIEW_DESIGN_22)"))["bench"]["files"]))')
+# these run here. make -k release-tests-22-on-21 runs the same bench on 2.1's
+# RTL, where each test but events_clear must fail (outside CI).
+RELEASE_TESTS_22 := lane_reset_search gain0 settings_decision store_abort early_capture irq_bus_reset events_clear \
+  lane_drift core_reset_search
+RELEASE_TESTS_22_PASSING_ON_21 := events_clear
+RELEASE_TESTS_DIR := $(BUILD)/release_tests_22
+RELEASE_BENCH_FILES_22 = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVIEW_DESIGN_22)"))["bench"]["files"]))')
 
-.PHONY: rulings-tests $(RULINGS_TESTS:%=rulings-test-%)
+.PHONY: release-tests-22 release-tests-22-on-21 $(RELEASE_TESTS_22:%=release-test-22-%) $(RELEASE_TESTS_22:%=release-test-22-on-21-%)
 
-rulings-tests: $(RULINGS_TESTS:%=rulings-test-%)
+release-tests-22: $(RELEASE_TESTS_22:%=release-test-22-%)
 
-$(RULINGS_TESTS:%=rulings-test-%): rulings-test-%: eco-eco-new-eco-eco-sources
-	@mkdir -p $(RULINGS_DIR)
-	@$(BENCH_SIM) $(SIM_MODELS) $(REVIEW_RTL_FILES_22) $(RULINGS_BENCH_FILES_22) +test=$* +period_ns=0.8138 \
-	  > $(RULINGS_DIR)/$*.log 2>&1; status=$$?; \
-	  grep -h "^test $*:\|BENCH" $(RULINGS_DIR)/$*.log | tail -2 | sed 's/^/2.2 $*: /'; \
-	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(RULINGS_DIR)/$*.log | tail -1)" = "BENCH PASS" ] \
-	    && ! grep -q '^BENCH FAIL' $(RULINGS_DIR)/$*.log; then exit 0; fi; \
-	  grep -m 5 "ERROR\|Error" $(RULINGS_DIR)/$*.log; exit 1
+release-tests-22-on-21: $(filter-out $(RELEASE_TESTS_22_PASSING_ON_21:%=release-test-22-on-21-%),$(RELEASE_TESTS_22:%=release-test-22-on-21-%))
+
+$(RELEASE_TESTS_22:%=release-test-22-%): release-test-22-%: eco-eco-new-eco-eco-sources
+	@mkdir -p $(RELEASE_TESTS_DIR)
+	@$(BENCH_SIM) $(SIM_MODELS) $(REVIEW_RTL_FILES_22) $(RELEASE_BENCH_FILES_22) +test=$* +period_ns=0.8138 \
+	  > $(RELEASE_TESTS_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -h "^test $*:\|BENCH" $(RELEASE_TESTS_DIR)/$*.log | tail -2 | sed 's/^/2.2 $*: /'; \
+	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(RELEASE_TESTS_DIR)/$*.log | tail -1)" = "BENCH PASS" ] \
+	    && ! grep -q '^BENCH FAIL' $(RELEASE_TESTS_DIR)/$*.log; then exit 0; fi; \
+	  grep -m 5 "ERROR\|Error" $(RELEASE_TESTS_DIR)/$*.log; exit 1
+
+$(RELEASE_TESTS_22:%=release-test-22-on-21-%): release-test-22-on-21-%: eco-eco-new-eco-eco-sources eco-eco-new-eco-sources
+	@mkdir -p $(RELEASE_TESTS_DIR)/on_21
+	@$(BENCH_SIM) $(SIM_MODELS) $(REVIEW_RTL_FILES) $(RELEASE_BENCH_FILES_22) +test=$* +period_ns=0.8138 \
+	  > $(RELEASE_TESTS_DIR)/on_21/$*.log 2>&1; \
+	  grep -h "^test $*:\|BENCH" $(RELEASE_TESTS_DIR)/on_21/$*.log | tail -2 | sed 's/^/2.1 $*: /'; \
+	  if grep -q '^BENCH FAIL' $(RELEASE_TESTS_DIR)/on_21/$*.log; then \
+	    grep -m 1 "ERROR" $(RELEASE_TESTS_DIR)/on_21/$*.log | sed 's/^/2.1 $*: first error: /'; exit 0; fi; \
+	  echo "2.1 $*: did not fail on 2.1's RTL"; exit 1
 
 # The same cases on release 2.2's patched sources
 REVIEW_DESIGN_22 := $(BUILD)/eco/eco/new/eco/eco/design.json

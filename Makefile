@@ -106,6 +106,43 @@ reset-reach: $(NETLIST)
 reset-reach-final: $(FINAL_NETLIST)
 	$(RESET_REACH) --netlist $(FINAL_NETLIST)
 
+# Where each reset's assertion reaches logic untimed, in func mode
+# The walk goes on through the clear pins of the reset synchronizers and
+# through the flop that samples the bus reset. From release 2.2 the clear of
+# a clocked synchronizer reaches only its own second flop. The synchronizers
+# that assert at once reach only flops that each decide a whole step on their
+# own: the steps of the bus handshakes, the settings clock gate and the three
+# valid flops of the sample stream. The bus side's synchronous reset is
+# timed with the bus budget. The self-test runs the same check on release
+# 2.1's netlist, where it must fail.
+HANDSHAKE_STEPS := u_acc_req_sync.* u_set_req_sync.* acc_req_seen_q* set_req_seen_q* set_ack_q* state_q* abandoned_q* \
+  ack_q* clear_events_q* capture_start* corr_we* snap_rd_req* stats_rd_req* u_settings_gate.u_icg
+STREAM_STEPS := read_valid_q* second_due_q* frame_valid_q*
+RESET_CLEARS_ALLOW := core_rst_n:*u_ahb.u_core_rst_seen.sync_stage1_q* core_rst_n:*u_core_rst_sync.stage2_q* core_rst_n:*u_handshake_rst_sync.stage2_q* \
+  $(HANDSHAKE_STEPS:%=core_rst_n:*u_core_regs.%) $(HANDSHAKE_STEPS:%=hresetn:*u_core_regs.%) \
+  hresetn:*u_ahb.* hresetn:*hresetn_q* hresetn:*u_bus_rst_sync.stage2_q* \
+  $(foreach lane,0 1 2 3,lane$(lane)_rst_n:*u_lane_rst_sync$(lane).stage2_q* lane$(lane)_rst_n:*u_lane$(lane).u_reset_sync.stage2_q* \
+    lane$(lane)_rst_n:*u_stream_rst_sync$(lane).stage2_q* $(STREAM_STEPS:%=lane$(lane)_rst_n:*u_align.%))
+RESET_CLEARS = python3 scripts/reset_reach.py $(STD_LIBERTY_SS:%=--liberty %) $(RESET_PORTS:%=--port %) --port hresetn \
+  --through-clears --through '*hresetn_q*' $(RESET_CLEARS_ALLOW:%='--allow=%')
+RESET_CLEARS_FAULT_NETLIST := $(BUILD)/../synth/$(TOP).v
+
+.PHONY: reset-clears reset-clears-final reset-clears-selftest
+
+reset-clears: $(NETLIST)
+	$(RESET_CLEARS) --netlist $(NETLIST)
+
+reset-clears-final: $(FINAL_NETLIST)
+	$(RESET_CLEARS) --netlist $(FINAL_NETLIST)
+
+reset-clears-selftest: $(RESET_CLEARS_FAULT_NETLIST)
+	@mkdir -p $(SYNTH_DIR)
+	@if $(RESET_CLEARS) --netlist $(RESET_CLEARS_FAULT_NETLIST) > $(SYNTH_DIR)/reset_clears_selftest.log 2>&1; then \
+	  echo "reset clears self-test: passed on the earlier release's netlist"; exit 1; fi
+	@grep -q "^RESET REACH FAIL" $(SYNTH_DIR)/reset_clears_selftest.log \
+	  || { echo "reset clears self-test: failed for another reason"; tail -5 $(SYNTH_DIR)/reset_clears_selftest.log; exit 1; }
+	@grep "^== " $(SYNTH_DIR)/reset_clears_selftest.log | sed 's/^/reset clears self-test: /'
+
 # Reference model and generated files
 model-check:
 	python3 -m pytest -q model
@@ -152,7 +189,10 @@ final-defs:
 	@$(FINAL_DEFS_CHECK) $(RELEASES)
 endif
 
-layout: gds handoff targets check-floorplan latency xcheck equivalence equivalence-final $(ECO_LAYOUT_CHECKS) $(NEW_LAYOUT_CHECKS)
+RELEASE_LAYOUT_CHECKS_2.2 := reset-clears reset-clears-final reset-clears-selftest
+
+layout: gds handoff targets check-floorplan latency xcheck equivalence equivalence-final $(ECO_LAYOUT_CHECKS) $(NEW_LAYOUT_CHECKS) \
+  $(RELEASE_LAYOUT_CHECKS_$(RELEASE))
 	$(MAKE) scan-shift SCAN_NETLIST=$(FINAL_NETLIST) THREADS=$(THREADS)
 
 signoff-layout: layout

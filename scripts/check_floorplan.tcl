@@ -410,14 +410,27 @@ for {set chain 0} {$chain < $chain_target} {incr chain} {
 }
 result "scan coverage" [expr {$chain_count == $chain_target && $chained == $scan_flops}] \
   "$chained of $scan_flops scan flops in $chain_count chains"
+# Reset synchronizer flops stay out of the chains
 set unscanned {}
+set synchronizer_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^DFF[HL]Q} $master]} {
-    lappend unscanned [$inst getName]
+    set excluded 0
+    foreach pattern $scan_exclude_patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set excluded 1
+      }
+    }
+    if {$excluded} {
+      incr synchronizer_flops
+    } else {
+      lappend unscanned [$inst getName]
+    }
   }
 }
-result "plain flops" [expr {[llength $unscanned] == 0}] "[llength $unscanned] flops without scan"
+result "plain flops" [expr {[llength $unscanned] == 0}] \
+  "[llength $unscanned] flops without scan, besides $synchronizer_flops in reset synchronizers"
 
 # Routing layers
 regexp {^(M[0-9]+)-(M[0-9]+)$} $routing_layers_signal -> signal_bottom signal_top

@@ -57,8 +57,9 @@ lane_flow() {
   wait
 }
 
-# Sign-off checks of the sources of releases 2.0, 2.1 and 2.2
-step_names signoff-20-sources signoff-21-sources signoff-22-sources
+# Sign-off checks of the sources of releases 2.0, 2.1 and 2.2, and where
+# 2.2's resets reach logic untimed, with its self-test on 2.1's netlist
+step_names signoff-20-sources signoff-21-sources signoff-22-sources reset-clears-22 synthesis-21 reset-clears-selftest
 lane_release_20() {
   run_step signoff-20-sources make eco-eco-new-signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench THREADS=$threads
 }
@@ -69,12 +70,15 @@ lane_release_21() {
 
 lane_release_22() {
   run_step signoff-22-sources make eco-eco-new-eco-eco-signoff-ci SIGNOFF_CI_CHECKS=lock,design,bench THREADS=$threads
+  run_step reset-clears-22 make eco-eco-new-eco-eco-reset-clears THREADS=$threads
+  run_step synthesis-21 make eco-eco-new-eco-synth THREADS=$threads
+  run_step reset-clears-selftest make eco-eco-new-eco-eco-reset-clears-selftest THREADS=$threads
 }
 
 # Model, project simulations, the failing cases of 1.1 and 1.2, the review
 # cases of 2.1 on 2.2's sources and 2.2's own bench tests
 step_names model latency latency-selftest xcheck xcheck-selftest bus-reset-case bus-reset-monitor \
-  bus-reset-monitor-selftest core-clk-stop-case review-cases-22 rulings-tests
+  bus-reset-monitor-selftest core-clk-stop-case review-cases-22 release-tests-22
 lane_simulations() {
   run_step model make model-check
   run_step latency make latency
@@ -86,7 +90,7 @@ lane_simulations() {
   run_step bus-reset-monitor-selftest make bus-reset-monitor-selftest
   run_step core-clk-stop-case make core-clk-stop-case
   run_step review-cases-22 make -k review-cases-22
-  run_step rulings-tests make -k rulings-tests
+  run_step release-tests-22 make -k release-tests-22
 }
 
 lane_sources &

@@ -11,6 +11,14 @@ walk stops at sequential cells and macros. A clear or set pin of a flop is
 the reset's proper end; any other pin (data, scan data, enable, a macro
 input) or an output port is data logic.
 
+With --through-clears the walk goes on from the outputs of every flop whose
+clear or set pin it reaches, because such an output changes at any time
+against the flop's clock and whatever it reaches is reached untimed. The
+data ends behind a clear are counted apart. --through names flops whose
+data pin samples the reset and whose output resets other logic in turn
+(the bus reset as its own clock samples it), and the walk goes on from their
+outputs too.
+
 For every port the report lists the cells at which the reset first meets
 other logic (the first cell on each path that is not a buffer or an
 inverter), with the cell's function, the nets on its pins and the number of
@@ -20,7 +28,8 @@ netlist or the libraries cannot be read completely.
 
 usage: reset_reach.py --netlist V --liberty LIB [--liberty LIB ..]
                       --port P [--port P ..] [--const PORT=0|1 ..]
-                      [--allow PORT:PATTERN ..]
+                      [--allow PORT:PATTERN ..] [--through-clears]
+                      [--through PATTERN ..]
 """
 
 import argparse
@@ -230,6 +239,8 @@ def main():
     parser.add_argument("--port", action="append", required=True)
     parser.add_argument("--const", action="append", default=["test_mode=0", "scan_en=0"])
     parser.add_argument("--allow", action="append", default=[])
+    parser.add_argument("--through-clears", action="store_true")
+    parser.add_argument("--through", action="append", default=[])
     arguments = parser.parse_args()
 
     try:
@@ -341,33 +352,52 @@ def main():
         # Walk: each item is a net with the first merging cell on its path
         reset_ends = []
         data_ends = defaultdict(list)
+        cleared_ends = set()
         merges = {}
         seen = set()
-        stack = [(port, None)]
+        stack = [(port, None, False)]
+
+        def sequential_outputs(name, merge):
+            cell, connections = instances[name]
+            for out_pin, out_net in connections.items():
+                if library[cell]["pins"].get(out_pin, ("",))[0] == "output":
+                    stack.append((out_net, merge, True))
+
         while stack:
-            net, merge = stack.pop()
-            if (net, merge) in seen:
+            net, merge, cleared = stack.pop()
+            if (net, merge, cleared) in seen:
                 continue
-            seen.add((net, merge))
+            seen.add((net, merge, cleared))
             if net in constants:
                 continue
             if net in ports and ports[net] == "output" and net != port:
                 data_ends[merge].append(f"port {net}")
+                if cleared:
+                    cleared_ends.add(f"port {net}")
             for name, pin in loads.get(net, []):
                 if name == "assign":
-                    stack.append((pin, merge))
+                    stack.append((pin, merge, cleared))
                     continue
                 cell, connections = instances[name]
                 if cell in macros:
                     data_ends[merge].append(f"{name}/{pin}")
+                    if cleared:
+                        cleared_ends.add(f"{name}/{pin}")
                     continue
                 if library[cell]["sequential"]:
                     if pin in ASYNC_PINS:
                         reset_ends.append(f"{name}/{pin}")
-                    elif pin not in ("CLK", "CK"):
+                        if arguments.through_clears:
+                            sequential_outputs(name, merge)
+                        continue
+                    if pin not in ("CLK", "CK"):
                         data_ends[merge].append(f"{name}/{pin}")
                     else:
                         data_ends[merge].append(f"{name}/{pin} (clock pin)")
+                    if cleared:
+                        cleared_ends.add(data_ends[merge][-1])
+                    if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.through):
+                        sequential_outputs(name, merge)
                     continue
                 values = pin_constants(connections)
                 for out_pin, out_net in connections.items():
@@ -384,12 +414,13 @@ def main():
                                              for p in sorted(connections) if library[cell]["pins"].get(p, ("",))[0] == "input")
                             merges[name] = (cell, pin, out_pin, instances[name][1][out_pin],
                                             library[cell]["pins"][out_pin][1], terms)
-                    stack.append((out_net, next_merge))
+                    stack.append((out_net, next_merge, cleared))
 
         total = sum(len(ends) for ends in data_ends.values())
         unallowed = sorted({end for ends in data_ends.values() for end in ends
                             if not any(fnmatch.fnmatchcase(end.split("/")[0], pattern) for pattern in allowed)})
         print(f"== {port}: {len(set(reset_ends))} clear or set pins, {len(set(e for ends in data_ends.values() for e in ends))} data ends"
+              + (f", {len(cleared_ends)} of them behind a clear" if arguments.through_clears else "")
               + (f", {len(unallowed)} not allowed" if unallowed else ""))
         for name in sorted(merges):
             cell, pin, out_pin, out_net, function, terms = merges[name]
@@ -402,7 +433,7 @@ def main():
         groups = defaultdict(int)
         for end in sorted(set(e for ends in data_ends.values() for e in ends)):
             key = re.sub(r"\\", "", end.split("/")[0])
-            key = re.sub(r"(\[\d+\]|_\d+_|\$.*|_reg.*)+$", "", key)
+            key = re.sub(r"(\[\d+\]|_\d+_|\$.*|_reg\b.*)+$", "", key)
             key = re.sub(r"\[\d+\]", "[*]", key)
             groups[key] += 1
         for key in sorted(groups):

@@ -420,6 +420,51 @@ bypass muxes (the kept cell in the lane, 2.0's AO32 in the core side), which
 test_mode holds off, so the top's functional timing blocks them by the same
 case analysis.
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1's design with two patches, laid out anew in
+``build/eco/eco/new/eco/eco/`` with 2.1's layout settings behind 2.1's
+outline, pins and pin order. Its hand-off set is built there by ``make
+eco-eco-new-eco-eco-handoff`` and kept in ``views/2.2/``. The abstract LEF
+and the pin order are byte for byte 2.1's (``make
+eco-eco-new-eco-eco-abstract-equal``), and the port budgets are unchanged.
+The top must repeat the reset exceptions of the table above, now with the
+core's new synchronizers behind the same pins.
+
+The function changes as the interface's tables give it: the faults listed
+there for releases up to 2.1 are mended, and the readers start at a level of
+2 entries, so the stream starts one entry sooner after the markers. The
+models, the SDCs and the chains are new. Insertion delays of release 2.2
+(``make eco-eco-new-eco-eco-handoff`` in the development build of run 24):
+
+==========  ===========  ===============================  ===============================
+Clock       Clock pins   SS: earliest, mean, latest (ps)  FF: earliest, mean, latest (ps)
+==========  ===========  ===============================  ===============================
+core_clk    9,082        176.1, 198.3, 272.0              112.2, 129.6, 166.8
+fwd_clk0    299          51.8, 62.4, 69.2                 33.1, 40.9, 45.5
+fwd_clk1    299          52.8, 63.5, 70.6                 33.9, 41.7, 46.7
+fwd_clk2    299          51.5, 62.1, 69.1                 32.8, 40.8, 45.3
+fwd_clk3    299          51.2, 62.1, 69.2                 32.5, 40.8, 45.3
+hclk        270          82.8, 91.6, 100.0                51.3, 57.0, 62.4
+==========  ===========  ===============================  ===============================
+
+In scan shift the mean arrival over all trees is 180.8 ps at SS and 118.1 ps
+at FF. The chains of release 2.2 (``make eco-eco-new-eco-eco-scan-shift``):
+
+=====  =====  ==============
+Chain  Flops  Shifted bit
+=====  =====  ==============
+0      1,313  inverted
+1      1,313  inverted
+2      1,313  inverted
+3      1,313  inverted
+4      1,313  inverted
+5      1,313  inverted
+6      1,313  inverted
+7      1,312  as shifted in
+=====  =====  ==============
+
 The checks of ``make handoff`` (and ``make check-handoff``) are:
 
 * The views agree with each other and with the die: pins and directions of

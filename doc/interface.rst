@@ -242,13 +242,19 @@ waiting request started                       read 0, SNAP_CTRL[2] reads 1, EVEN
                                               enable written for a bit still set raises ``irq`` at once
 ============================================  ==========================================================
 
-Releases up to 2.1 differ from these tables in six rows. A lane reset during
+Releases up to 2.1 differ from these tables in eight rows. A lane reset during
 the marker search of another could leave the lanes unaligned until a core
-reset, a write of GAIN_0 neither discarded a block nor cancelled a decision,
-a decision read its settings live, a store counted whatever happened to
-``est_enable`` and alignment after it began, a capture request before
-alignment was dropped, and ``irq`` could stay high for a settings round
-trip after ``hresetn`` or a write of IRQ_ENABLE.
+reset, and a core reset during such a search could align the lanes on the
+counts of two marker sets. A write of GAIN_0 neither discarded a block nor
+cancelled a decision, a decision read its settings live, a store counted
+whatever happened to ``est_enable`` and alignment after it began, a capture
+request before alignment was dropped, and ``irq`` could stay high for a
+settings round trip after ``hresetn`` or a write of IRQ_ENABLE. Their lane and
+bus resets could also reach some flops of one function at a clock edge and the
+rest at the next, so a lane reset could end alignment without setting
+EVENTS[0], and the core could run on a settings word that software never
+wrote. Their FIFOs can overflow within the stated skew and drift
+(specification, "Lane alignment").
 
 Release 1.0 (commit d75eda3) left the core side of the handshakes to the core
 reset alone. It asked for core_clk to run, or to restart within two hclk

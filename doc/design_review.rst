@@ -692,3 +692,69 @@ decision's start against a correction write in its first cycle, the clear of
 the whole statistics state at a cut-off store against the statistics bus reads
 and the commit cycle, or the removal of IRQ_ENABLE from the settings word. It
 did not check the scan side of the ECO plan.
+
+Review of the release 2.2 alignment and reset change
+----------------------------------------------------
+
+The start level of 2 and the two kinds of reset synchronizer were reviewed
+before release 2.2's layout was signed off, from the requirements, the
+specification, the interface and the sources before and after the change,
+by working cases through the RTL cycle by cycle and running directed cases
+on both. Rows Z1 to Z4 give what it found. It found no case in which the
+start level of 2 underflows after a late drift of one entry, in which the
+stream sends an entry read after a lane reset, or in which a lane, core or
+bus reset during a core_clk stop goes wrong at the restart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - A lane reset of 0.05 to 0.45 forwarded periods ends before the lane's
+       next rising edge. The write side then takes it only on the edge after
+       that, up to 4 core cycles after the assertion, and the core's reader
+       can sample its restart pointer 3 core cycles after the release, so in
+       9 of 164 resets it restarts from the pointer of before the reset. With
+       0.05 periods the lanes then do not realign.
+     - fault
+     - A lane reset must stay asserted for at least one forwarded period
+       (interface, specification). The pulse then covers a rising edge, and
+       the write pointer is reset at least a core cycle before the reader's
+       sample, the margin that the write side's reset at once gave before.
+     - bench ``test=lane_reset_width`` (96 resets of 1.0 to 1.5 periods pass;
+       with ``+short_reset`` it fails)
+   * - Z2
+     - The core or bus reset falls within the aperture of the settings clock
+       gate's latch at a rising edge. A late resolving latch can then give a
+       runt pulse that loads some of the 56 settings flops and not others.
+     - risk
+     - None. The latch is the one point that decides, as a synchronizer's
+       first flop does, with the high phase of core_clk to resolve. A
+       registered take would instead let a take that was pending across a
+       stopped core_clk load a settings word that the bus side is changing.
+     - not covered; a zero-delay simulation cannot show it
+   * - Z3
+     - The paths from the clear pins of the immediate synchronizers to the
+       flops they reach are not timed, because the timer leaves the
+       clear-to-output arcs off, and "the next edge resets them all" needs
+       them below one core period.
+     - risk
+     - None in the flow. With the arcs switched on in a timing session on
+       run 24's routed layout at SS, the longest such path takes about 500
+       ps from the clear pin (the sampled bus reset into the handshake
+       request synchronizers) and about 340 ps for the others, against 813.8
+       ps.
+     - measured once on run 24's layout; no flow check
+   * - Z4
+     - The handshake state is three flops, not one as the comment and the
+       plan said, so an edge that finds it partly reset can leave a state
+       that is not the next one (for example DECODE where ACK was due).
+     - note
+     - The outcome stays legal because the next edge resets the state and
+       every strobe is blocked by the reset. The comment says so.
+     - ``make reset-clears`` (which flops the reset reaches)

@@ -74,10 +74,12 @@ markers on all four lanes, so the converter must be reset (or must resend its
 marker) and software sees ``EVENTS[0]`` and, when enabled, ``irq``.
 
 ``core_rst_n`` and the lane resets are asynchronous and may be asserted at any
-time, for any width. The clear pin of a synchronizer's first flop catches each
-one, and from release 2.2 the logic behind it takes the assertion on the next
-edge of its clock, so a reset asserted while that clock is stopped takes
-effect at its first edges. Only the core side of the bus handshakes and the
+time. The clear pin of a synchronizer's first flop catches each one, and from
+release 2.2 the logic behind it takes the assertion on the next edge of its
+clock, so a reset asserted while that clock is stopped takes effect at its
+first edges. From release 2.2 each ``lane{k}_rst_n`` must stay low for at
+least one period of ``fwd_clk{k}`` (1.63 ns) with that clock running, so that
+the lane's write side resets before the core restarts its reader. Only the core side of the bus handshakes and the
 sample stream stop at once. ``hresetn`` is sampled by hclk and is timed like
 the other bus inputs.
 From release 1.1 the core side of the bus handshakes takes the sampled bus

@@ -44,10 +44,11 @@ full-rate samples ``x[4m+k]``.
 The marker is the sample ``{ovr = 1, data = 12'h000}`` on a rising edge. After a
 lane reset the converter sends it on all four lanes at the same sampling instant,
 on the fourth rising edge of the lane's forwarded clock after the release of
-``lane{k}_rst_n`` or later. It sends no marker while any lane reset is asserted,
-and after several lane resets it sends one set, after the release of the last.
-From release 2.2 a lane reset drops whatever the four readers hold, so the
-lanes align on that last set. The markers of the four lanes must arrive within 2
+``lane{k}_rst_n`` or later. It sends no marker while any lane reset is
+asserted, and after several lane resets it sends one set, after the release of
+the last. From release 2.2 a lane reset drops whatever the four readers hold,
+so the lanes align on that last set, and it must stay asserted for at least
+one period of the lane's forwarded clock. The markers of the four lanes must arrive within 2
 forwarded-clock periods of each other. A stopped or glitched forwarded clock must
 be followed by a lane reset and a new marker.
 

@@ -453,7 +453,11 @@ Each domain has its own active-low reset.
   lane's read side and pointer synchronizer in reset and drops alignment. After
   the release, alignment waits for markers on all four lanes. The converter must
   send its marker on the fourth rising edge of ``fwd_clk{k}`` after the release
-  or later.
+  or later. The reset must stay asserted for at least one period of
+  ``fwd_clk{k}`` (1.63 ns). The write side takes it on the second rising edge
+  after the assertion, at most 4 core cycles later, and a pulse of that width
+  makes that edge come at least a core cycle before the reader samples the
+  write pointer that it restarts from (release 2.2 below).
 
 All flops other than the reset synchronizers reset synchronously, because ASAP7
 has no scan flop with an asynchronous reset, so each reset must reach them at
@@ -476,9 +480,11 @@ their synchronizers clear the second flop at once as well:
   that no entry read when core_clk restarts is sent.
 
 Such a reset falls between clock edges, so an edge can find only some of the
-flops behind it reset. It reaches only flops that each decide a whole step
-on their own (the handshakes' requests, state and strobes, and the stream's
-three valid flops), and the next edge resets them all. The settings copy is
+flops behind it reset. It reaches the handshakes' requests and strobes and
+the stream's three valid flops, each of which decides a whole step on its
+own, and the handshakes' three state flops, which such an edge can leave in
+an odd state, but the next edge resets them all while every strobe stays
+blocked. The settings copy is
 the one wide load of the handshakes, and it is clocked through its own clock
 gate, whose latch takes the enable once a cycle, so a partial reset loads all
 56 flops or none. ``make reset-clears`` checks on the netlist that every
@@ -807,7 +813,9 @@ Lane reset during the marker search (X1)
   is flushed to its write pointer while any lane reset is seen and until the
   reset lane's reader has taken its write pointer again. The core sees the
   release on the second core edge after it, the reader takes the pointer on
-  the sixth and the pointer synchronizers lag by two, so the last flush drops
+  the sixth from the sample of the fourth, and the write side has reset its
+  pointer by then because the reset lasted at least one forwarded period
+  (see Resets). The pointer synchronizers lag by two, so the last flush drops
   what was written up to 3 to 4 core cycles (1.5 to 2 forwarded-clock periods)
   after the release. A new marker comes on the reset lane's fourth rising
   edge or later, at most 2 periods earlier on another lane, so it is written

@@ -87,11 +87,11 @@ diff -ruN a/rtl/tiadc_core_regs.sv b/rtl/tiadc_core_regs.sv
    } target_t;
  
    // The handshakes restart at a core reset and at a bus reset
-+  // This reset asserts between clk edges. Each step of an access that it
-+  // blocks is one flop (a strobe, a request or the state), so an edge at
-+  // which only some of them take it still gives a whole step or none, and
-+  // the next edge resets them all. The settings copy is the one wide load,
-+  // and it gets its own clock gate.
++  // This reset asserts between clk edges. Each step that it blocks is one
++  // strobe or request flop, taken whole or not at all. An edge that finds the
++  // three state flops partly reset can leave an odd state, but the next edge
++  // resets them all and blocks every strobe. The settings copy is the one
++  // wide load, with its own clock gate.
    logic handshake_rst_n;
  
 -  assign handshake_rst_n = rst_n && bus_rst_n;
@@ -399,7 +399,7 @@ diff -ruN a/tb/tiadc_converter_model.sv b/tb/tiadc_converter_model.sv
 diff -ruN a/tb/tiadc_tb.sv b/tb/tiadc_tb.sv
 --- a/tb/tiadc_tb.sv
 +++ b/tb/tiadc_tb.sv
-@@ -2701,6 +2701,247 @@
+@@ -2701,6 +2701,304 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -631,6 +631,63 @@ diff -ruN a/tb/tiadc_tb.sv b/tb/tiadc_tb.sv
 +  // Delivery delays spread over 1.97 forwarded periods. Lane 2 comes first and
 +  // lane 0 in the middle, so a core reset between their markers and the last
 +  // lane's would pair counts of two marker sets. Lane 1 comes last.
++  // Lane resets at the minimum width
++  // A lane's write side takes its reset on the second forwarded edge after the
++  // assertion, so a pulse of at least one forwarded period must reset the
++  // write pointer before the core's reader takes it. The watch below fails a
++  // take of a pointer above the write side's own, which only a pointer from
++  // before the reset gives. +short_reset runs pulses below the minimum.
++  bit width_watch = 1'b0;
++  int width_takes = 0;
++
++  for (genvar k = 0; k < 4; k++) begin : g_width_watch
++    always @(posedge core_clk) begin
++      if (width_watch && dut.u_align.settle_q[k] == 2'd3 && !dut.u_align.ready_q[k] && !dut.u_align.lane_reset[k]) begin
++        logic [3:0] written;
++        case (k)
++          0: written = dut.u_lane0.wr_ptr_q;
++          1: written = dut.u_lane1.wr_ptr_q;
++          2: written = dut.u_lane2.wr_ptr_q;
++          default: written = dut.u_lane3.wr_ptr_q;
++        endcase
++        width_takes++;
++        if (dut.u_align.wr_ptr_bin[k] > written)
++          fail($sformatf("lane %0d reader takes write pointer %0d, the write side is at %0d", k,
++                         dut.u_align.wr_ptr_bin[k], written));
++      end
++    end
++  end
++
++  task automatic test_lane_reset_width();
++    real widths [3] = '{1.0, 1.1, 1.5};
++    int trial = 0;
++    if ($test$plusargs("short_reset"))
++      widths = '{0.05, 0.25, 0.45};
++    set_tones(397.3e6, 1200.0, 1493.1e6, 600.0);
++    set_clock_phases(0.40, 1.10, 0.75, 0.05);
++    u_converter.latency = '{0, 1, 1, 0};
++    power_up();
++    load_trained_corrections();
++    width_watch = 1'b1;
++    for (int lane = 0; lane < 4; lane++)
++      for (int w = 0; w < 3; w++)
++        for (int step = 0; step < 8; step++) begin
++          int falls = valid_falls;
++          wait (u_converter.fwd_clk[lane] == 1'b0);
++          wait (u_converter.fwd_clk[lane] == 1'b1);
++          #(real'(step) * 2.0 * core_period_ns / 8.0 * 1ns);
++          u_checker.marker_start_pending = 1'b1;
++          u_converter.restart(4'(1 << lane), widths[w]);
++          expect_valid_fall(falls, 40, $sformatf("lane %0d reset of %0.2f periods", lane, widths[w]));
++          u_converter.wait_markers_sent();
++          wait_aligned(300, $sformatf("lane %0d reset of %0.2f periods at step %0d", lane, widths[w], step));
++          core_cycles(60);
++          trial++;
++        end
++    width_watch = 1'b0;
++    $display("lane reset width: %0d resets, %0d pointer takes watched", trial, width_takes);
++  endtask
++
 +  task automatic test_core_reset_search();
 +    real spread = 1.97 * 2.0 * core_period_ns;
 +    set_tones(397.3e6, 1200.0, 1493.1e6, 600.0);
@@ -647,12 +704,13 @@ diff -ruN a/tb/tiadc_tb.sv b/tb/tiadc_tb.sv
    // Release 2.2: estimator blocks against bus writes
    // ------------------------------------------------------------------
  
-@@ -3417,6 +3658,8 @@
+@@ -3417,6 +3715,9 @@
        "early_capture": test_early_capture();
        "irq_bus_reset": test_irq_bus_reset();
        "events_clear": test_events_clear();
 +      "lane_drift": test_lane_drift();
 +      "core_reset_search": test_core_reset_search();
++      "lane_reset_width": test_lane_reset_width();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      core_cycles(40);

@@ -68,10 +68,12 @@ $(REVIEW_CASES:%=review-case-%): review-case-%: eco-eco-new-eco-sources
 # Release 2.2's own bench tests, one run each on 2.2's patched sources
 # The sign-off bench takes twelve runs at most, which 2.1's tests fill, so
 # these run here. make -k release-tests-22-on-21 runs the same bench on 2.1's
-# RTL, where each test but events_clear must fail (outside CI).
+# RTL, where each test must fail (outside CI) but events_clear, which shows
+# 2.1's behaviour, and lane_reset_width, which holds 2.2 to the reset width
+# that its write sides need.
 RELEASE_TESTS_22 := lane_reset_search gain0 settings_decision store_abort early_capture irq_bus_reset events_clear \
-  lane_drift core_reset_search
-RELEASE_TESTS_22_PASSING_ON_21 := events_clear
+  lane_drift core_reset_search lane_reset_width
+RELEASE_TESTS_22_PASSING_ON_21 := events_clear lane_reset_width
 RELEASE_TESTS_DIR := $(BUILD)/release_tests_22
 RELEASE_BENCH_FILES_22 = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(REVIEW_DESIGN_22)"))["bench"]["files"]))')
 

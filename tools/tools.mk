@@ -162,6 +162,9 @@ XCHECK_SELFTEST_SIM = $(XCHECK_SIM) +skip_core_reset
 # The testbench, one case at a time
 BENCH_SIM = $(POPPY) sim --threads 2 --build-threads 2 --timescale 1ns/1ps --top tiadc_tb
 
+# The same with the tests that run apart from the sign-off bench compiled in
+RELEASE_BENCH_SIM = $(BENCH_SIM) +define+RELEASE_TESTS
+
 # A review case, its own top, with the cases' folder for their shared part
 CASE_SIM = $(POPPY) sim --threads 2 --build-threads 2 --timescale 1ns/1ps +incdir+tests/cases --top
 

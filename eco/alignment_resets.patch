@@ -399,7 +399,104 @@ diff -ruN a/tb/tiadc_converter_model.sv b/tb/tiadc_converter_model.sv
 diff -ruN a/tb/tiadc_tb.sv b/tb/tiadc_tb.sv
 --- a/tb/tiadc_tb.sv
 +++ b/tb/tiadc_tb.sv
-@@ -2701,6 +2701,304 @@
+@@ -2459,6 +2459,53 @@
+     $display("vector file: %0d cases, %0d frames compared", cases, vector_frames_checked);
+   endtask
+ 
++  task automatic wait_until_ps(input longint at_ps);
++    if (at_ps > now_ps())
++      #((at_ps - now_ps()) * 1ps);
++    else
++      fail($sformatf("timed step due at %0d ps came late", at_ps));
++  endtask
++
++  // core_clk stopped for 20 cycles after a lane 1 reset's markers are written and
++  // before the lanes start. The stall flags count as overflows on every lane, and
++  // only a new lane reset brings the lanes back.
++  task automatic reset_search_stop_case();
++    logic [31:0] status;
++    logic [31:0] events;
++    string where = "core_clk stop between a lane 1 reset's markers and the start";
++
++    // Markers 40 entries out, which leaves time to clear alignment lost
++    u_checker.marker_start_pending = 1'b1;
++    u_converter.restart(4'b0010, 2.0, 40);
++    bus_write(REG_EVENTS, 32'hFFFF);
++    bus_read(REG_EVENTS, events);
++    if (events[15:0] != '0)
++      fail($sformatf("%0s: EVENTS %08h in the search before the markers, expected 0", where, events));
++
++    // The last marker's entry is written one clock period after its edge
++    u_converter.wait_markers_sent();
++    wait_until_ps(marker_sent_ps);
++    @(negedge core_clk);
++    core_clock_off();
++    disturbance_ps = now_ps();
++    core_clock_on(20);
++    core_cycles(RESTART_WINDOW);
++
++    expect_stream_off(1'b0);
++    bus_read(REG_STATUS, status);
++    bus_read(REG_EVENTS, events);
++    if (status[0])
++      fail($sformatf("%0s: STATUS %08h, expected bit 0 (aligned) clear", where, status));
++    if (events[EV_ALIGN_LOST])
++      fail($sformatf("%0s: EVENTS %08h, alignment lost set while the lanes were not aligned", where, events));
++    bus_write(REG_EVENTS, 32'hFFFF);
++    stop_recovery(1'b0);
++  endtask
++
++  // Release 2.2's own tests run apart from the sign-off bench, which takes
++  // twelve runs at most, and are compiled only for those runs, because the
++  // simulator inlines every task into the test dispatcher.
++`ifdef RELEASE_TESTS
+   // ------------------------------------------------------------------
+   // Release 2.2: lane resets in the marker search
+   // ------------------------------------------------------------------
+@@ -2517,42 +2564,6 @@
+     wait_aligned(300, "lane phases restored");
+   endtask
+ 
+-  // core_clk stopped for 20 cycles after a lane 1 reset's markers are written and
+-  // before the lanes start. The stall flags count as overflows on every lane, and
+-  // only a new lane reset brings the lanes back.
+-  task automatic reset_search_stop_case();
+-    logic [31:0] status;
+-    logic [31:0] events;
+-    string where = "core_clk stop between a lane 1 reset's markers and the start";
+-
+-    // Markers 40 entries out, which leaves time to clear alignment lost
+-    u_checker.marker_start_pending = 1'b1;
+-    u_converter.restart(4'b0010, 2.0, 40);
+-    bus_write(REG_EVENTS, 32'hFFFF);
+-    bus_read(REG_EVENTS, events);
+-    if (events[15:0] != '0)
+-      fail($sformatf("%0s: EVENTS %08h in the search before the markers, expected 0", where, events));
+-
+-    // The last marker's entry is written one clock period after its edge
+-    u_converter.wait_markers_sent();
+-    wait_until_ps(marker_sent_ps);
+-    @(negedge core_clk);
+-    core_clock_off();
+-    disturbance_ps = now_ps();
+-    core_clock_on(20);
+-    core_cycles(RESTART_WINDOW);
+-
+-    expect_stream_off(1'b0);
+-    bus_read(REG_STATUS, status);
+-    bus_read(REG_EVENTS, events);
+-    if (status[0])
+-      fail($sformatf("%0s: STATUS %08h, expected bit 0 (aligned) clear", where, status));
+-    if (events[EV_ALIGN_LOST])
+-      fail($sformatf("%0s: EVENTS %08h, alignment lost set while the lanes were not aligned", where, events));
+-    bus_write(REG_EVENTS, 32'hFFFF);
+-    stop_recovery(1'b0);
+-  endtask
+-
+   // Core reset released at times swept across the entries that carry a lane 1 reset's
+   // markers, with lane 3's marker two entries after the others. A reader that starts
+   // after a lane's marker was written never sees it, and count alignment is refused
+@@ -2701,6 +2712,304 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -704,13 +801,44 @@ diff -ruN a/tb/tiadc_tb.sv b/tb/tiadc_tb.sv
    // Release 2.2: estimator blocks against bus writes
    // ------------------------------------------------------------------
  
-@@ -3417,6 +3715,9 @@
+@@ -2770,13 +3079,6 @@
+     $display("%0s: block interrupt %0d ps after the snapshot interrupt", context_name, block_span_ps);
+   endtask
+ 
+-  task automatic wait_until_ps(input longint at_ps);
+-    if (at_ps > now_ps())
+-      #((at_ps - now_ps()) * 1ps);
+-    else
+-      fail($sformatf("timed step due at %0d ps came late", at_ps));
+-  endtask
+-
+   // Starts the next bus transfer at the first falling hclk edge at or after at_ps
+   task automatic wait_transfer_start(input longint at_ps);
+     wait_until_ps(at_ps - longint'(hclk_period_ns * 1000.0) + 1);
+@@ -3366,6 +3668,7 @@
+     $display("EVENTS clear sweep: %0d of 40 clears met an over-range in flight, the bit stayed set after %0d of them",
+              near, near_set);
+   endtask
++`endif
+ 
+   // ------------------------------------------------------------------
+   // Run control
+@@ -3410,6 +3713,7 @@
+       "statistics": test_statistics();
+       "limits": test_limits();
+       "vectors": test_vectors();
++`ifdef RELEASE_TESTS
+       "lane_reset_search": test_lane_reset_search();
+       "gain0": test_gain0();
+       "settings_decision": test_settings_decision();
+@@ -3417,6 +3721,10 @@
        "early_capture": test_early_capture();
        "irq_bus_reset": test_irq_bus_reset();
        "events_clear": test_events_clear();
 +      "lane_drift": test_lane_drift();
 +      "core_reset_search": test_core_reset_search();
 +      "lane_reset_width": test_lane_reset_width();
++`endif
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      core_cycles(40);

@@ -85,7 +85,7 @@ release-tests-22-on-21: $(filter-out $(RELEASE_TESTS_22_PASSING_ON_21:%=release-
 
 $(RELEASE_TESTS_22:%=release-test-22-%): release-test-22-%: eco-eco-new-eco-eco-sources
 	@mkdir -p $(RELEASE_TESTS_DIR)
-	@$(BENCH_SIM) $(SIM_MODELS) $(REVIEW_RTL_FILES_22) $(RELEASE_BENCH_FILES_22) +test=$* +period_ns=0.8138 \
+	@$(RELEASE_BENCH_SIM) $(SIM_MODELS) $(REVIEW_RTL_FILES_22) $(RELEASE_BENCH_FILES_22) +test=$* +period_ns=0.8138 \
 	  > $(RELEASE_TESTS_DIR)/$*.log 2>&1; status=$$?; \
 	  grep -h "^test $*:\|BENCH" $(RELEASE_TESTS_DIR)/$*.log | tail -2 | sed 's/^/2.2 $*: /'; \
 	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(RELEASE_TESTS_DIR)/$*.log | tail -1)" = "BENCH PASS" ] \
@@ -94,7 +94,7 @@ $(RELEASE_TESTS_22:%=release-test-22-%): release-test-22-%: eco-eco-new-eco-eco-
 
 $(RELEASE_TESTS_22:%=release-test-22-on-21-%): release-test-22-on-21-%: eco-eco-new-eco-eco-sources eco-eco-new-eco-sources
 	@mkdir -p $(RELEASE_TESTS_DIR)/on_21
-	@$(BENCH_SIM) $(SIM_MODELS) $(REVIEW_RTL_FILES) $(RELEASE_BENCH_FILES_22) +test=$* +period_ns=0.8138 \
+	@$(RELEASE_BENCH_SIM) $(SIM_MODELS) $(REVIEW_RTL_FILES) $(RELEASE_BENCH_FILES_22) +test=$* +period_ns=0.8138 \
 	  > $(RELEASE_TESTS_DIR)/on_21/$*.log 2>&1; \
 	  grep -h "^test $*:\|BENCH" $(RELEASE_TESTS_DIR)/on_21/$*.log | tail -2 | sed 's/^/2.1 $*: /'; \
 	  if grep -q '^BENCH FAIL' $(RELEASE_TESTS_DIR)/on_21/$*.log; then \

@@ -42,19 +42,19 @@ tiadc_corrector_21,synth_cells,44799
 tiadc_corrector_21,timed_endpoints,43000
 tiadc_corrector_21,wire_length_um,320970
 tiadc_corrector_22,bench_samples_per_cycle,4
-tiadc_corrector_22,cell_area_um2,8244.8
+tiadc_corrector_22,cell_area_um2,8190.64
 tiadc_corrector_22,core_area_um2,21164.5
 tiadc_corrector_22,die_area_um2,22062.6
-tiadc_corrector_22,excepted_endpoints,714
-tiadc_corrector_22,exceptions,34
-tiadc_corrector_22,hold_slack_ns,0.002065
+tiadc_corrector_22,excepted_endpoints,716
+tiadc_corrector_22,exceptions,38
+tiadc_corrector_22,hold_slack_ns,0.005171
 tiadc_corrector_22,max_delays_ns,2.4414
 tiadc_corrector_22,period_ns,0.8138
-tiadc_corrector_22,power_mw,89.7716
-tiadc_corrector_22,setup_slack_ns,0.034475
-tiadc_corrector_22,synth_cells,45599
-tiadc_corrector_22,timed_endpoints,43080
-tiadc_corrector_22,wire_length_um,323615
+tiadc_corrector_22,power_mw,89.5416
+tiadc_corrector_22,setup_slack_ns,0.027507
+tiadc_corrector_22,synth_cells,46090
+tiadc_corrector_22,timed_endpoints,43094
+tiadc_corrector_22,wire_length_um,328154
 tiadc_corrector_eco,bench_samples_per_cycle,4
 tiadc_corrector_eco,cell_area_um2,8352.11
 tiadc_corrector_eco,core_area_um2,21164.5

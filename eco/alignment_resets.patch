@@ -496,7 +496,7 @@ diff -ruN a/tb/tiadc_tb.sv b/tb/tiadc_tb.sv
    // Core reset released at times swept across the entries that carry a lane 1 reset's
    // markers, with lane 3's marker two entries after the others. A reader that starts
    // after a lane's marker was written never sees it, and count alignment is refused
-@@ -2701,6 +2712,304 @@
+@@ -2701,6 +2712,307 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -738,8 +738,10 @@ diff -ruN a/tb/tiadc_tb.sv b/tb/tiadc_tb.sv
 +  int width_takes = 0;
 +
 +  for (genvar k = 0; k < 4; k++) begin : g_width_watch
++    logic ready_before = 1'b0;
++
 +    always @(posedge core_clk) begin
-+      if (width_watch && dut.u_align.settle_q[k] == 2'd3 && !dut.u_align.ready_q[k] && !dut.u_align.lane_reset[k]) begin
++      if (width_watch && dut.u_align.ready_q[k] && !ready_before) begin
 +        logic [3:0] written;
 +        case (k)
 +          0: written = dut.u_lane0.wr_ptr_q;
@@ -748,10 +750,11 @@ diff -ruN a/tb/tiadc_tb.sv b/tb/tiadc_tb.sv
 +          default: written = dut.u_lane3.wr_ptr_q;
 +        endcase
 +        width_takes++;
-+        if (dut.u_align.wr_ptr_bin[k] > written)
-+          fail($sformatf("lane %0d reader takes write pointer %0d, the write side is at %0d", k,
-+                         dut.u_align.wr_ptr_bin[k], written));
++        if (dut.u_align.rd_ptr_q[k] > written)
++          fail($sformatf("lane %0d reader took write pointer %0d, the write side is at %0d", k,
++                         dut.u_align.rd_ptr_q[k], written));
 +      end
++      ready_before = dut.u_align.ready_q[k];
 +    end
 +  end
 +
@@ -801,7 +804,7 @@ diff -ruN a/tb/tiadc_tb.sv b/tb/tiadc_tb.sv
    // Release 2.2: estimator blocks against bus writes
    // ------------------------------------------------------------------
  
-@@ -2770,13 +3079,6 @@
+@@ -2770,13 +3082,6 @@
      $display("%0s: block interrupt %0d ps after the snapshot interrupt", context_name, block_span_ps);
    endtask
  
@@ -815,7 +818,7 @@ diff -ruN a/tb/tiadc_tb.sv b/tb/tiadc_tb.sv
    // Starts the next bus transfer at the first falling hclk edge at or after at_ps
    task automatic wait_transfer_start(input longint at_ps);
      wait_until_ps(at_ps - longint'(hclk_period_ns * 1000.0) + 1);
-@@ -3366,6 +3668,7 @@
+@@ -3366,6 +3671,7 @@
      $display("EVENTS clear sweep: %0d of 40 clears met an over-range in flight, the bit stayed set after %0d of them",
               near, near_set);
    endtask
@@ -823,7 +826,7 @@ diff -ruN a/tb/tiadc_tb.sv b/tb/tiadc_tb.sv
  
    // ------------------------------------------------------------------
    // Run control
-@@ -3410,6 +3713,7 @@
+@@ -3410,6 +3716,7 @@
        "statistics": test_statistics();
        "limits": test_limits();
        "vectors": test_vectors();
@@ -831,7 +834,7 @@ diff -ruN a/tb/tiadc_tb.sv b/tb/tiadc_tb.sv
        "lane_reset_search": test_lane_reset_search();
        "gain0": test_gain0();
        "settings_decision": test_settings_decision();
-@@ -3417,6 +3721,10 @@
+@@ -3417,6 +3724,10 @@
        "early_capture": test_early_capture();
        "irq_bus_reset": test_irq_bus_reset();
        "events_clear": test_events_clear();

@@ -1,5 +1,5 @@
 Run 24: release 2.2 with the start level and reset patch, new layout, development sign-off
-=========================================================================================
+==========================================================================================
 
 Release 2.2 now takes a second patch, ``eco/alignment_resets.patch``, on top
 of the rulings patch: the readers start at a level of 2, the core and lane

@@ -48,6 +48,11 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
 23     release 2.2, new layout     sign-off     +34.5     0         +2.1       0         0      8,245        51,492
        behind 2.1's abstract,
        development (o)
+24     release 2.2 with its        sign-off     +27.5     0         +5.2       0         0      8,191        51,541
+       second patch, new layout,
+       development (p)
+25     release 2.2, make signoff,  sign-off     +27.5     0         +5.2       0         0      8,191        51,541
+       --release (q)
 =====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
@@ -78,6 +83,10 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
     rounds; 3,860 cells added and 3,046 removed. No layout check or
     sign-off ran on it.
 (o) Recorded with ``--record``; not yet a release run.
+(p) Recorded with ``--record``; the sign-off before it, of the same layout,
+    timed out on its bench compile.
+(q) Release 2.2 built from 1.2's patched sources through 2.0's layout and
+    2.1's ECO, and signed off alone; its final DEF is run 24's.
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_committed_flow.rst``,
@@ -88,8 +97,9 @@ Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``15_release_2_0.rst``, ``16_lane_reset_cause.rst``,
 ``17_release_2_1_eco.rst``, ``18_release_2_1.rst``,
 ``19_signoff_2_1.rst``, ``20_ci_lanes.rst``, ``21_signoff_all.rst``,
-``22_release_2_2_eco.rst``, ``23_release_2_2_layout.rst``. Runs 05
-to 13, 15, 17 to 19 and 21 give
+``22_release_2_2_eco.rst``, ``23_release_2_2_layout.rst``,
+``24_release_2_2_resets.rst``, ``25_release_2_2.rst``. Runs 05
+to 13, 15, 17 to 19, 21 and 23 to 25 give
 sign-off's figures with extracted parasitics. The DRC column of runs 05, 06 and 08 to 13
 counts judged markers (about
 24,000 more lie in rules that stock blocks break too), and that of run 07
@@ -103,4 +113,5 @@ live flag and the lane resets' redundant term, both listed since), and those
 of release 2.0's layout (``tiadc_corrector_20``), recorded before run 15 by a
 whole development sign-off of the same layout, and those of release 2.1's
 layout (``tiadc_corrector_21``), recorded by run 17, and those of release 2.2's
-new layout (``tiadc_corrector_22``), recorded by run 23.
+new layout (``tiadc_corrector_22``), recorded by run 24 (over run 23's, which had the
+rulings patch alone).

@@ -152,8 +152,8 @@ where run 06's layout missed it at ``scan_in[5]`` by 0.6 ps. The top must
 still drive every input through a cell no stronger than BUFx4_ASAP7_75t_R,
 since the budgets and the models assume it.
 
-Inside the block the worst hold slack is 6.5 ps at FF (sign-off of run 11,
-release 1.0). That margin is small against what a top's own parasitics and
+Inside the block of release 2.2 the worst hold slack is 5.8 ps at FF, and
+the worst removal slack 5.2 ps (sign-off of run 24). That margin is small against what a top's own parasitics and
 clock tree can take from it, so the top should time hold through the block
 flat, with the netlist and SPEF of the hand-off set, and not rely on the
 models alone.

@@ -911,8 +911,8 @@ flops are placed and clocked anew with the rest, so they are held to the lane
 spread target rather than to 2.1's cells.
 
 The sign-off bench takes twelve runs at most, and 2.1's tests fill them. 2.2's
-ten tests run apart (``make release-tests-22``, in CI), so the sign-off's
-coverage and mutants do not count them.
+ten tests run apart (``make release-tests-22``, in CI) and are compiled only
+for those runs, so the sign-off's coverage and mutants do not count them.
 
 Power grid
 ~~~~~~~~~~

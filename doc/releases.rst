@@ -1,17 +1,24 @@
 Releases
 ========
 
-The block is handed off as release 2.1. Release 1.0 is the design as laid
+The block is handed off as release 2.2. Release 1.0 is the design as laid
 out and signed off from ``rtl/``. Every later release changes it by a patch
 in ``eco/``, which make applies to a copy of the sources under the build
 folder, so ``rtl/``, ``tb/`` and each earlier patch stay as they were and
 every release still builds at HEAD. Releases 1.1, 1.2 and 2.1 are
-functional ECOs on the routed layout of the release before. Release 2.0 is
-1.2's design laid out anew behind the same outline, pins and pin order.
+functional ECOs on the routed layout of the release before. Releases 2.0
+and 2.2 are laid out anew behind the outline, pins and pin order of the
+release before.
 
 =======  =======  ===================================  ==========================  ===============
 Release  Commit   Change                               Layout                      Release run
 =======  =======  ===================================  ==========================  ===============
+2.2      13c7faf  the faults of 2.1 mended: lane       new layout of 2.1's design  run 25
+                  resets in the marker search,         with two patches
+                  GAIN_0, settings in a decision,
+                  stores, early captures, irq, start
+                  level 2, resets asserted on a
+                  clock edge
 2.1      86c12fa  lane reset bypass muxes as kept      cell swap ECO on 2.0        run 18
                   cells, no func-mode lane reset
                   crossing entry
@@ -24,18 +31,21 @@ Release  Commit   Change                               Layout                   
 
 Each release's build folder lies inside the one it is made from:
 ``build/`` holds 1.0, ``build/eco/`` 1.1, ``build/eco/eco/`` 1.2,
-``build/eco/eco/new/`` 2.0 and ``build/eco/eco/new/eco/`` 2.1. A target of
+``build/eco/eco/new/`` 2.0, ``build/eco/eco/new/eco/`` 2.1 and
+``build/eco/eco/new/eco/eco/`` 2.2. A target of
 a later release's folder is run from the top with the folder's path as a
 prefix, for example ``make eco-eco-new-eco-handoff`` for 2.1's hand-off
-views. ``make signoff`` builds 2.1 from 1.2's patched sources through 2.0's
-layout and signs off 2.1 alone. ``make signoff-all`` builds and signs off
-every release in turn. Both end by comparing the final DEFs with
-``runs/final_defs.sha256``, the hashes of run 18.
+views. ``make signoff`` builds 2.2 from 1.2's patched sources through 2.0's
+layout, 2.1's ECO and 2.2's new layout, and signs off 2.2 alone. ``make
+signoff-all`` builds and signs off every release in turn. Both end by
+comparing the final DEFs with ``runs/final_defs.sha256``, the hashes of runs
+18 and 24.
 
 To rebuild a release at its own commit, check the commit out, point
 ``build/`` at an empty folder and run ``make -j 4 signoff
-SIGNOFF_ARGS=--release THREADS=8``. At those commits ``make signoff`` builds
-and signs off 1.0 and every release up to the commit's.
+SIGNOFF_ARGS=--release THREADS=8``. At the commits of 1.0 to 2.1 ``make
+signoff`` builds and signs off 1.0 and every release up to the commit's, and
+at 2.2's it builds what 2.2 is made of and signs off 2.2 alone.
 
 Figures of every release
 ------------------------
@@ -45,7 +55,9 @@ commit 1856998, which built the layouts of releases 1.0, 1.1 and 1.2 byte
 for byte as run 13 did and then release 2.0's new layout. Release 2.1's come
 from run 17, its development build and whole sign-off, and run 18, the
 release build of commit 86c12fa, gave the same figures and the same four
-earlier layouts byte for byte. The rows on hold cells, power, the core_clk
+earlier layouts byte for byte. Release 2.2's come from run 24, its
+development build and whole sign-off, and run 25, the release build of
+commit 13c7faf, which built the same layout. The rows on hold cells, power, the core_clk
 tree and routed cells are release 2.0's own targets, set against 1.2's
 figures, and 2.1's against 2.0's. The last four rows are release 2.1's own.
 The SRAM figures (timing through the macros, their power and the IR drop)
@@ -53,7 +65,7 @@ rest on the kit's typical-only abstract views and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 12 12 12 12 12 14 14
+   :widths: 11 11 10 10 10 10 12 12 12
 
    * - Target
      - Limit
@@ -62,9 +74,11 @@ rest on the kit's typical-only abstract views and are estimates.
      - Release 1.2
      - Release 2.0
      - Release 2.1
+     - Release 2.2
      - Made by
    * - throughput
      - 4 samples per core cycle
+     - 4
      - 4
      - 4
      - 4
@@ -78,6 +92,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - 16 (15)
      - 16 (15)
      - 16 (15)
+     - 16 (15)
      - ``make latency``
    * - setup, every mode and corner
      - 0 ps or better
@@ -86,6 +101,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - +33.0 ps worst (func, SS), TNS 0
      - +29.1 ps worst (func, SS), TNS 0
      - +29.1 ps worst (func, SS), TNS 0
+     - +27.5 ps worst (func, SS), TNS 0
      - sign-off ``slack``
    * - hold, every mode and corner
      - 0 ps or better
@@ -94,6 +110,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - +7.5 ps worst (func and shift, FF)
      - +3.8 ps worst (func and shift, FF)
      - +3.8 ps worst (func and shift, FF)
+     - +5.2 ps worst (removal in shift, FF; hold +5.8 ps)
      - sign-off ``slack``
    * - lane spread
      - 50 ps per lane, SS and FF
@@ -102,6 +119,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - 3.1 to 7.3 ps
      - 4.5 to 8.2 ps
      - 4.5 to 8.2 ps, each lane and corner equal to 2.0's
+     - 5.7 to 7.2 ps
      - ``make lane-spread``
    * - core_clk tree
      - insertion 350 ps, skew 80 ps (SS)
@@ -110,6 +128,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - 319.1 ps, 76.5 ps
      - 265.2 ps, 63.6 ps
      - 265.2 ps, 63.6 ps
+     - 272.0 ps, 66.0 ps
      - ``make clock-tree``
    * - starting utilization
      - 56%
@@ -118,10 +137,12 @@ rest on the kit's typical-only abstract views and are estimates.
      - 1.0's start
      - 55.93%
      - 2.0's start
+     - 55.68%
      - ``make check-floorplan``
    * - die area
      - at most 22,063 um2
      - 22,062.6 um2 (210.06 x 105.03 um)
+     - the same
      - the same
      - the same
      - the same
@@ -134,6 +155,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - 54,335 routed
      - 51,745 routed
      - 51,745 routed
+     - 51,541 routed
      - flow log, sign-off ``size``
    * - SLVT share
      - at most 35% of cells
@@ -142,6 +164,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - 10.5%
      - 9.3%
      - 9.3%
+     - 9.8%
      - ``make slvt-share``
    * - static IR drop
      - 3% per rail
@@ -150,10 +173,12 @@ rest on the kit's typical-only abstract views and are estimates.
      - 0.63% worst rail (estimate)
      - 0.81% worst rail (estimate)
      - 0.81% worst rail (estimate)
+     - 0.82% worst rail (estimate)
      - sign-off ``ir``
    * - routing layers
      - M1 to M7
      - signal M2 to M7, grid to M7
+     - the same
      - the same
      - the same
      - the same
@@ -166,6 +191,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - 10,483 flops, chains of 1,302 to 1,324, passes
      - 10,483 flops, chains of 1,306 to 1,311, passes
      - 10,483 flops, chains of 1,306 to 1,311 (2.0's), passes
+     - 10,503 flops, chains of 1,312 to 1,313, passes
      - ``make scan-shift``
    * - coverage
      - 90% lines and branches
@@ -174,6 +200,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - 99.4% of lines, 98.9% of branches
      - 99.4% of lines, 98.9% of branches
      - 99.4% of lines, 99.1% of branches
+     - 99.2% of lines, 99.0% of branches
      - sign-off ``coverage``
    * - mutants
      - 85% of all, 70% in control
@@ -182,6 +209,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - 29 of 30, 18 of 20
      - 29 of 30, 18 of 20
      - 29 of 30, 18 of 20
+     - 27 of 30, 18 of 20
      - sign-off ``mutants``
    * - bench time
      - 40 s for the 12 runs
@@ -190,6 +218,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - 20.2 s
      - 22.8 s
      - 20.2 s
+     - 10.7 s
      - sign-off ``bench``
    * - sign-off
      - SIGNOFF PASS
@@ -198,6 +227,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - SIGNOFF PASS with ``--release``, 31 passed
      - SIGNOFF PASS with ``--release``, 31 passed
      - SIGNOFF PASS with ``--release``, 31 passed (run 18)
+     - SIGNOFF PASS with ``--release``, 31 passed (run 25)
      - ``make signoff``
    * - hold cells
      - 2.0: at most 2,000
@@ -206,6 +236,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - 3,581
      - 1,770
      - 1,770 (2.1: at most 2.0's 1,770)
+     - 1,504 (2.2: at most 2,000)
      - ``make hold-breakdown``, ``make eco-eco-new-hold-buffers``
    * - power on the workload (TT)
      - 2.0: below 1.2's 90.45 mW
@@ -214,6 +245,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - 90.45 mW
      - 89.43 mW
      - 89.4306 mW (2.1: at most 2.0's 89.4307 mW)
+     - 89.5416 mW (2.2: at most 90.54 mW)
      - sign-off ``power``, ``goals``
    * - core_clk skew and insertion (SS)
      - 2.0: at most 70 ps and 319.1 ps
@@ -222,6 +254,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - 76.5, 319.1 ps
      - 63.6, 265.2 ps
      - 63.6, 265.2 ps (2.1: within 1 ps of 2.0's)
+     - 66.0, 272.0 ps
      - ``make eco-eco-new-clock-tree``
    * - routed cells
      - 2.0: below 1.2's 54,335
@@ -230,6 +263,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - 54,335
      - 51,745
      - 51,745
+     - 51,541 (2.2: at most 52,385 placed)
      - sign-off ``size``, ``goals``
    * - func-mode ``other`` crossing entries
      - 2.1: none (1.0's shift-mode entry stays)
@@ -238,6 +272,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - one, lane resets into 36 flops
      - one, lane resets into every lane register (1,096 crossings)
      - none; crossings 14 of 14 items pass
+     - none; crossings 15 of 15 items pass
      - sign-off ``crossings``
    * - ECO cells moved, added, removed
      - 2.1: 0, at most 24, at most 4
@@ -246,6 +281,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - 0, 1,532, 484
      - -- (new layout)
      - 0, 4, 4
+     - -- (new layout)
      - sign-off ``frozen``, ``goals``
    * - ECO nets routed anew
      - 2.1: at most 112
@@ -254,6 +290,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - 3,495
      - --
      - 16
+     - --
      - sign-off ``frozen``, ``goals``
    * - capture clocks and their wires
      - 2.1: unchanged from 2.0
@@ -262,52 +299,79 @@ rest on the kit's typical-only abstract views and are estimates.
      - flops and clock cells unchanged; wires of 6 of 24 nets moved
      - --
      - 104 flops, 21 clock cells, 25 nets: 0 changed, wires too
+     - -- (placed and clocked anew, held to the lane spread)
      - ``make eco-eco-new-eco-capture-clocks``, ``capture-clock-wires``
 
-Release 2.2 (not yet released)
-------------------------------
+Release 2.2
+-----------
 
-Release 2.2 is release 2.1's design changed by a fourth patch,
-``eco/rulings.patch``, which fixes the five faults of 2.1's functional review
-(rows X1 to X5) and the two points it noted, by the rulings of the
-specification's release 2.2 section. The fix plan was reviewed before the
-patch was written, and its findings (rows Y1 to Y7) changed the plan. Its
-layout and sign-off configuration are ready and its development build signs
-off (run 23), but it has not yet been built from a clean clone under the
-release bars, so 2.1 stays the handed-off release.
+Release 2.2 is commit 13c7faf. It is release 2.1's design with two patches,
+laid out anew behind 2.1's outline, pins and pin order, and it mends the
+faults of 2.1 that are known: the five of 2.1's functional review (rows X1
+to X5) and the two points it noted, a core reset during a lane reset's
+marker search that could count-align on two marker sets, FIFO margins that
+a lane's drift within the stated figures could exceed, and resets whose
+assertion reached part of a function at one clock edge and the rest at the
+next. The plan of each patch was reviewed before it was laid out (rows Y1
+to Y7 and Z1 to Z4).
 
-Patch
-  RTL changes in ``tiadc_lane_align`` (a lane reset flushes every reader
-  until the reset lane's reader restarts, a level overflow during that
-  search is quiet and drops the head, and count alignment waits for the
-  lanes' next start), ``tiadc_corrections`` and ``tiadc_estimator`` (GAIN_0's
-  write strobe, a store cut off by ``est_enable`` or alignment discarded),
-  ``tiadc_est_step`` (settings taken at the start, a loss of alignment
-  cancels), ``tiadc_snapshot`` (a bus capture request waits for alignment),
-  ``tiadc_core_regs`` and ``tiadc_ahb_slave`` (``irq`` from synchronized
-  EVENTS and the IRQ_ENABLE in force), the interrupt's crossing bound, and
-  seven bench tests. The five review cases pass unchanged on 2.2's sources
-  (``make review-cases-22``, in CI) and still fail on 2.1's (``make -k
-  review-cases``).
+Patches
+  ``eco/rulings.patch`` carries the rulings of the specification's release
+  2.2 section: in ``tiadc_lane_align`` a lane reset flushes every reader
+  until the reset lane's reader restarts, a level overflow in that search is
+  quiet and drops the head, and count alignment waits for the lanes' next
+  start; GAIN_0's write strobe reaches the estimator; ``tiadc_est_step``
+  takes its settings at the start and a loss of alignment cancels it; a
+  store cut off by ``est_enable`` or alignment is discarded; a bus capture
+  request waits for alignment; and ``irq`` comes from the synchronized
+  EVENTS and the IRQ_ENABLE in force. ``eco/alignment_resets.patch`` sets
+  the start level to 2, gives ``tiadc_reset_sync`` its clocked and immediate
+  kinds, adds the handshakes' core reset and the stream's four lane resets
+  as immediate synchronizers, loads the settings copy through a clock gate,
+  and changes the reset constraints with them. Together they add ten bench
+  tests, which run apart from the sign-off bench (``make
+  release-tests-22``, in CI) and fail on 2.1's RTL but for two that hold
+  behaviour 2.1 shares (``make -k release-tests-22-on-21``). The five review
+  cases pass unchanged on 2.2's sources (``make review-cases-22``, in CI).
+
+Reset check
+  ``make eco-eco-new-eco-eco-reset-clears`` (in CI) and ``reset-clears-final``
+  follow each reset through the clear pins of the synchronizers and pass:
+  the clears reach only the synchronizers' second flops and flops that
+  decide a whole step on their own. On 2.1's netlist the self-test fails as
+  it must (the core reset reaches 1,271 flops that way).
 
 Layout
-  An ECO on 2.1's routed layout was tried first and stopped 107 ps short of
-  setup at SS on the lanes' read side (run 22), so 2.2 is laid out anew with
-  2.1's layout settings behind 2.1's outline, pins and pin order, as 2.0 was
-  (``build/eco/eco/new/eco/eco/``). The abstract and pin order equal 2.1's.
+  ``build/eco/eco/new/eco/eco/``, with 2.1's layout settings
+  (``flow/settings_2.0.tcl``). The abstract and pin order equal 2.1's. An
+  ECO of the rulings patch alone on 2.1's routed layout stopped 107 ps short
+  of setup (run 22). Its scripts stay in the tree but out of the build, and
+  it runs at commit a2bea1f with ``make eco-eco-new-eco-eco-final
+  ECO_LAYOUT_2.2=eco``.
 
 Sign-off configuration
   ``signoff/tiadc_corrector_22.toml``, with the locked limits, a ``[frozen]``
   table that starts from 2.1's routed DEF and keeps ports, pins, pin order
   and outline, goals derived from the trial netlist's difference to 2.1's
-  (placed cells at most 52,385, power at most 90.54 mW), and 2.1's
-  crossings with the interrupt's now naming the EVENTS bits.
+  (placed cells at most 52,385, power at most 90.54 mW), and crossings that
+  name the new synchronizers' reach.
 
-Open in 2.2: the release run of ``make signoff`` and of ``make signoff-all``,
-the final DEF's hash in ``runs/final_defs.sha256``, the functional review of
-2.2, and the folding of 2.2's seven bench tests into the sign-off bench's
-twelve runs (they run apart in CI, so coverage and mutants do not count
-them yet).
+Release run
+  Run 25 built 2.0, 2.1 and 2.2 from a clean clone of 13c7faf into an empty
+  build folder beside the locked limits with ``make -j 4 signoff
+  SIGNOFF_ARGS=--release THREADS=8`` in 29.1 minutes::
+
+      SIGNOFF PASS tiadc_corrector_22: 31 passed; not applicable: antenna, levels, faults
+
+  and 2.2's final DEF is byte for byte run 24's (df8346c0...). ``make
+  signoff-all`` has not run with 2.2. The commits after 13c7faf change
+  documents, run records and the pointer watch of ``test=lane_reset_width``,
+  which the sign-off bench does not compile, so they leave the layout and
+  the sign-off as they were.
+
+Hand-off views
+  ``views/2.2/``. The LEF and pin order are byte for byte 2.1's, and the
+  timing models are new with the layout.
 
 Release 2.1
 -----------
@@ -892,21 +956,30 @@ X4 do not build.
 * A capture requested before the lanes align is dropped without a trace
   (review row X5).
 
-All five are fixed in release 2.2's sources (``make review-cases-22``, in
-CI), which are not yet released.
+All five are fixed in release 2.2 (``make review-cases-22``, in CI).
 
-Release 2.2, not yet released
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 2.2
+~~~~~~~~~~~
 
-* Its seven bench tests run apart from the sign-off bench (``make
-  rulings-tests``, in CI), because 2.1's tests fill the bench's twelve runs,
-  so coverage and mutants do not count them. One of the two new mutant
-  survivors of run 23, the lane reset term that sets the search flag, is
-  reached only by one of them (run 23; ``signoff/pending``).
+* Its ten bench tests run apart from the sign-off bench (``make
+  release-tests-22``, in CI) and are compiled only for those runs, because
+  2.1's tests fill the bench's twelve runs, so coverage and mutants do not
+  count them. Two of the three mutant survivors over all modules in run 24
+  are killed only by them, and the third (lane 2's reader restarting one
+  core cycle early) by no test (``signoff/pending``).
+* A lane reset must last at least one forwarded period. A shorter pulse can
+  leave a reader restarting from its write pointer of before the reset, and
+  the lanes may then not realign until the next lane reset (review row Z1).
+* The settings clock gate decides a take once a cycle, but a reset that
+  falls within its latch's aperture can give a runt clock and a mixed
+  settings copy until the next transfer (review row Z2). The paths behind
+  the immediate clears are not timed by the flow, and were measured once at
+  about 500 ps at most against 813.8 ps (row Z3).
 * The sweeps of review rows Y1, Y2 and Y4 pass on 2.1 as well, and the
   step-size and dead-band writes of ``test=settings_decision`` do not tell
   2.1 from 2.2, whose difference there only review case X3 shows.
 * The alignment's blanking after a lane reset leaves less than a core cycle
   of margin against an early marker at the worst lane skew, by the
   derivation in ``tiadc_lane_align`` (rows Y1, X1).
-* No release run, DEF hash or functional review yet (``signoff/pending``).
+* No functional review of the released sources, and ``make signoff-all``
+  has not run with 2.2 (``signoff/pending``).

@@ -163,11 +163,10 @@ ci:
 # signoff-layout signs off the layout of this build folder. make signoff
 # builds the current release, 2.2, from what it is made of: 1.2's patched
 # sources, 2.0's layout of them, 2.1's ECO on 2.0's routed layout and 2.2's
-# ECO on 2.1's. It runs every project check of 2.2's layout and signs off
-# 2.2 alone. make
-# signoff-all builds and signs off every release from 1.0 on, each ECO on
-# the layout of the one before (flow/eco.mk). Both end by comparing the
-# final DEFs with the release run's (runs/final_defs.sha256).
+# new layout behind 2.1's abstract. It runs every project check of 2.2's
+# layout and signs off 2.2 alone. make signoff-all builds and signs off every
+# release from 1.0 on (flow/eco.mk). Both end by comparing the final DEFs
+# with the release runs' (runs/final_defs.sha256).
 SIGNOFF_ARGS ?=
 CURRENT_RELEASE := 2.2
 RELEASES := 1.0 1.1 1.2 2.0 2.1 2.2

@@ -363,8 +363,10 @@ Release run
 
       SIGNOFF PASS tiadc_corrector_22: 31 passed; not applicable: antenna, levels, faults
 
-  and 2.2's final DEF is byte for byte run 24's (df8346c0...). ``make
-  signoff-all`` has not run with 2.2. The commits after 13c7faf change
+  and 2.2's final DEF is byte for byte run 24's (df8346c0...). Run 26 built
+  and signed off every release from 1.0 to 2.2 again with ``make
+  signoff-all`` from a clean clone of 34a6c3f in 116.0 minutes, with six
+  summary lines of SIGNOFF PASS and every final DEF the recorded one. The commits after 13c7faf change
   documents, run records and the pointer watch of ``test=lane_reset_width``,
   which the sign-off bench does not compile, so they leave the layout and
   the sign-off as they were.
@@ -981,5 +983,4 @@ Release 2.2
 * The alignment's blanking after a lane reset leaves less than a core cycle
   of margin against an early marker at the worst lane skew, by the
   derivation in ``tiadc_lane_align`` (rows Y1, X1).
-* No functional review of the released sources, and ``make signoff-all``
-  has not run with 2.2 (``signoff/pending``).
+* No functional review of the released sources (``signoff/pending``).

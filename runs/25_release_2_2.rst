@@ -45,7 +45,6 @@ time.
 Not run
 -------
 
-``make signoff-all`` has not run with 2.2, so releases 1.0 to 2.1 were not
-signed off again at this commit (their last such run is run 21). No
-functional review of 2.2's released sources has been done. Both stand in
-``signoff/pending``.
+``make signoff`` signs off 2.2 alone; ``make signoff-all`` followed in run
+26. No functional review of 2.2's released sources has been done, which
+stands in ``signoff/pending``.

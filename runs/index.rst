@@ -53,6 +53,8 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
        development (p)
 25     release 2.2, make signoff,  sign-off     +27.5     0         +5.2       0         0      8,191        51,541
        --release (q)
+26     releases 1.0 to 2.2, make   sign-off     +27.5     0         +5.2       0         0      8,191        51,541
+       signoff-all, --release (r)
 =====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
@@ -87,6 +89,8 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
     timed out on its bench compile.
 (q) Release 2.2 built from 1.2's patched sources through 2.0's layout and
     2.1's ECO, and signed off alone; its final DEF is run 24's.
+(r) Every release built and signed off again, each final DEF the recorded
+    one; the row gives release 2.2's.
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_committed_flow.rst``,
@@ -98,8 +102,9 @@ Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``17_release_2_1_eco.rst``, ``18_release_2_1.rst``,
 ``19_signoff_2_1.rst``, ``20_ci_lanes.rst``, ``21_signoff_all.rst``,
 ``22_release_2_2_eco.rst``, ``23_release_2_2_layout.rst``,
-``24_release_2_2_resets.rst``, ``25_release_2_2.rst``. Runs 05
-to 13, 15, 17 to 19, 21 and 23 to 25 give
+``24_release_2_2_resets.rst``, ``25_release_2_2.rst``,
+``26_signoff_all_2_2.rst``. Runs 05
+to 13, 15, 17 to 19, 21 and 23 to 26 give
 sign-off's figures with extracted parasitics. The DRC column of runs 05, 06 and 08 to 13
 counts judged markers (about
 24,000 more lie in rules that stock blocks break too), and that of run 07

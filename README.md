@@ -52,7 +52,9 @@ The make targets run in 2.2's build folder as `make eco-eco-new-eco-eco-<target>
 ## Sign-off status
 
 Release 2.2 is signed off: `SIGNOFF PASS tiadc_corrector_22: 31 passed; not applicable: antenna, levels, faults` under the release bars, with every
-project check of its layout, from a clean clone of commit 13c7faf in run 25.
+project check of its layout, from a clean clone of commit 13c7faf in run 25,
+and `make signoff-all` signed off every release from 1.0 to 2.2 again in run
+26, each final DEF the recorded one.
 It mends the known faults of release 2.1: the five of 2.1's functional
 review, a core reset during a lane reset's marker search that could align
 the lanes on two marker sets, FIFO margins that a lane's drift within the
@@ -64,9 +66,8 @@ last at least one forwarded-clock period.
 
 `signoff/pending` holds those misses of 2.1, now closed in 2.2, and what
 stays open in 2.2: its ten bench tests run apart from the sign-off bench,
-one mutant survivor is killed by no test, no functional review of 2.2's
-released sources has been done, and `make signoff-all` has not run with
-2.2. Among the other open items are the SRAM figures, which are estimates,
+one mutant survivor is killed by no test, and no functional review of
+2.2's released sources has been done. Among the other open items are the SRAM figures, which are estimates,
 the settings clock gate's latch aperture, the untimed paths behind the
 immediate reset clears, and a bus snapshot read after a bus reset that can
 wait up to 512 core cycles. The full list is in
@@ -83,7 +84,7 @@ script in `tools/`, and it runs at commit a2bea1f with
 |---|---|---|
 | `make ci` | the test command (`.ci/run` installs what it needs and calls it): release 1.0's sign-off checks on sources with mutants and coverage, release 2.0's flow through placement with its proofs, floorplan and scan check and early sign-off, `lock`, `design` and `bench` of 2.0, 2.1 and 2.2, 2.2's reset check with its self-test on 2.1's netlist, the model, the latency and four-state runs, the failing cases of 1.1 and 1.2, and the five review cases and ten tests on 2.2's sources, in six lanes side by side | 4.5 min beside a sign-off (run 25) |
 | `make signoff` | release 2.2 from 1.2's patched sources through 2.0's layout, 2.1's ECO and 2.2's new layout, every project check of 2.2's layout, 2.2's sign-off, and its final DEF against the recorded one | 29.1 min (run 25) |
-| `make signoff-all` | every release from 1.0 to 2.2, each with its checks and sign-off, and the final DEFs against the recorded ones | not yet run with 2.2; 92.5 min to 2.1 (run 21) |
+| `make signoff-all` | every release from 1.0 to 2.2, each with its checks and sign-off, and the final DEFs against the recorded ones | 116.0 min (run 26) |
 | `make -k review-cases` | the five failing cases of the review of 2.1 on 2.1's sources, outside CI | seconds |
 | `make review-cases-22`, `make release-tests-22` | the same five cases and 2.2's ten bench tests on 2.2's sources, in CI | a minute |
 | `make -k release-tests-22-on-21` | 2.2's ten bench tests on 2.1's RTL, where eight fail, outside CI | a minute |

@@ -425,7 +425,7 @@ case analysis.
 Release 2.2
 -----------
 
-Release 2.2 is release 2.1's design with two patches, laid out anew in
+Release 2.2 is release 2.1's design with three patches, laid out anew in
 ``build/eco/eco/new/eco/eco/`` with 2.1's layout settings behind 2.1's
 outline, pins and pin order. Its hand-off set is built there by ``make
 eco-eco-new-eco-eco-handoff`` and kept in ``views/2.2/``. The abstract LEF

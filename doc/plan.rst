@@ -794,10 +794,12 @@ Release 2.2 mends the known faults of 2.1: five ways in which it breaks its own
 interface (review rows X1 to X5), two points that the review noted without a
 case, FIFO margins that a lane's drift within the stated figures could exceed,
 and resets whose assertion reached some flops of one function at an edge and
-the rest at the next. It takes 2.1's sources with two patches,
-``eco/rulings.patch`` and ``eco/alignment_resets.patch``, and is laid out anew
-with 2.1's layout settings behind 2.1's outline, pins and pin order, as 2.0
-was. The rulings below settle what the interface left open, and the
+the rest at the next. It takes 2.1's sources with three patches,
+``eco/rulings.patch``, ``eco/alignment_resets.patch`` and
+``eco/hold_uncertainty.patch``, and is laid out anew with 2.1's layout
+settings behind 2.1's outline, pins and pin order, as 2.0 was. The third
+gives the FIFO storage flops' clock pins the hold uncertainty beside their
+setup uncertainty (Timing budgets). The rulings below settle what the interface left open, and the
 interface's tables give the outcome of each case.
 
 Lane reset during the marker search (X1)
@@ -937,7 +939,12 @@ capture flops are fenced at the pins and each lane's tree is balanced over its
 26 flops. The spread of data arrival minus clock arrival over the 26 flops must
 stay under 50 ps. The duty-cycle error of 3% (48.8 ps) shortens the half-cycle
 path from the falling-edge flops to the FIFO storage and is added to that
-path's setup uncertainty.
+path's setup uncertainty, set on the storage flops' clock pins (100 ps). A
+pin's uncertainty takes the place of the clock's in sign-off's timer for
+setup and hold alike, so from release 2.2 those pins carry the 8 ps hold
+uncertainty as well. In releases 1.0 to 2.1 they carry the setup figure
+alone, and sign-off timed their hold checks with no uncertainty (known
+weaknesses in the release history).
 
 ``ddc_data`` and ``ddc_valid`` have an output delay of 45% of the core period
 (366.2 ps) against the mean clock arrival, because the down-converter abuts the

@@ -328,7 +328,13 @@ Patches
   the start level to 2, gives ``tiadc_reset_sync`` its clocked and immediate
   kinds, adds the handshakes' core reset and the stream's four lane resets
   as immediate synchronizers, loads the settings copy through a clock gate,
-  and changes the reset constraints with them. Together they add ten bench
+  and changes the reset constraints with them. ``eco/hold_uncertainty.patch``
+  gives the clock pins of the lanes' FIFO storage flops the hold uncertainty
+  of every clock (8 ps) beside their own setup uncertainty (100 ps). Sign-off
+  reads a pin's uncertainty in place of the clock's, so without it those 992
+  hold checks were timed with none. The router's timer already applied 8 ps
+  there, and the layout is byte for byte the same with or without the
+  patch. The first two patches add ten bench
   tests, which run apart from the sign-off bench (``make
   release-tests-22``, in CI) and fail on 2.1's RTL but for two that hold
   behaviour 2.1 shares (``make -k release-tests-22-on-21``). The five review
@@ -826,6 +832,23 @@ Releases 1.0 and 1.1, closed later
   let overwritten or out-of-step frames leave with ``ddc_valid`` high (seen in
   the review of the 1.1 patch; 2,968 of the 4,211 cases of
   ``test=core_clk_stop`` fail on 1.1's RTL, run 13). Closed by release 1.2.
+
+Releases 1.0 to 2.1, closed in 2.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``sdc:uncertainty/func`` of ``tiadc_corrector``, ``tiadc_corrector_eco``,
+  ``tiadc_corrector_eco12``, ``tiadc_corrector_20`` and
+  ``tiadc_corrector_21``: the functional SDC sets the uncertainty of the
+  clock pins of the 992 FIFO storage flops (``u_lane*.storage_q*/CLK``) with
+  ``-setup`` alone, against the rule that both ``-setup`` and ``-hold`` be
+  given. Sign-off's timer then takes no hold uncertainty at those pins,
+  where the specification's is 8 ps, so their hold checks were signed off
+  8 ps easier. Timed again with 8 ps on the routed layouts of 2.0 and 2.1
+  (run 27), the worst hold slack at those flops is +35.3 ps at FF in both,
+  against +43.3 ps as signed off; 1.0 to 1.2 were not timed again. The
+  router's timer applied the 8 ps there with either SDC (seen on 2.0's
+  routed layout), so the hold repair did not depend on it. These releases are left as they were handed off. Closed in release
+  2.2 by ``eco/hold_uncertainty.patch`` (+36.3 ps there, run 27).
 
 From release 1.1 on
 ~~~~~~~~~~~~~~~~~~~

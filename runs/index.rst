@@ -55,6 +55,10 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
        --release (q)
 26     releases 1.0 to 2.2, make   sign-off     +27.5     0         +5.2       0         0      8,191        51,541
        signoff-all, --release (r)
+27     release 2.2 with the        sign-off     +27.5     0         +5.2       0         0      8,191        51,541
+       storage flops' hold
+       uncertainty, development
+       (s)
 =====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
@@ -91,6 +95,9 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
     2.1's ECO, and signed off alone; its final DEF is run 24's.
 (r) Every release built and signed off again, each final DEF the recorded
     one; the row gives release 2.2's.
+(s) 2.2's third patch changes only the functional SDC; the layout came out
+    byte for byte run 24's and every sign-off figure equal to it, so
+    ``signoff.csv`` was not written again.
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_committed_flow.rst``,
@@ -103,8 +110,8 @@ Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``19_signoff_2_1.rst``, ``20_ci_lanes.rst``, ``21_signoff_all.rst``,
 ``22_release_2_2_eco.rst``, ``23_release_2_2_layout.rst``,
 ``24_release_2_2_resets.rst``, ``25_release_2_2.rst``,
-``26_signoff_all_2_2.rst``. Runs 05
-to 13, 15, 17 to 19, 21 and 23 to 26 give
+``26_signoff_all_2_2.rst``, ``27_hold_uncertainty_2_2.rst``. Runs 05
+to 13, 15, 17 to 19, 21 and 23 to 27 give
 sign-off's figures with extracted parasitics. The DRC column of runs 05, 06 and 08 to 13
 counts judged markers (about
 24,000 more lie in rules that stock blocks break too), and that of run 07

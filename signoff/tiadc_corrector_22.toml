@@ -35,7 +35,7 @@ sdc = ["build/eco/eco/new/eco/eco/src/constraints/tiadc_corrector_shift.sdc"]
 [frozen]
 start = "build/eco/eco/new/eco/final/tiadc_corrector.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.2 is a new layout of 2.1's design with two patches, behind 2.1's abstract"
+reason = "release 2.2 is a new layout of 2.1's design with three patches, behind 2.1's abstract"
 
 # Release 2.1 drew 89.4306 mW on the workload with 51,745 placed cells (run
 # 17). The trial netlist of 2.2 has 3,826 cells in the new cones and 71 new

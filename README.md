@@ -62,7 +62,11 @@ stated figures could exceed, and resets that reached part of a function at
 one clock edge and the rest at the next. Each has a test that fails on 2.1
 and passes on 2.2 (`make -k review-cases`, `make -k release-tests-22-on-21`,
 `make reset-clears-selftest` in 2.2's folder). From 2.2 a lane reset must
-last at least one forwarded-clock period.
+last at least one forwarded-clock period. 2.2's functional SDC gives the
+clock pins of the lanes' FIFO storage flops the hold uncertainty beside
+their setup uncertainty (`eco/hold_uncertainty.patch`, run 27); in
+releases 1.0 to 2.1 those pins carry the setup figure alone, so sign-off
+timed their hold with no uncertainty (a known weakness, with its figures).
 
 `signoff/pending` holds those misses of 2.1, now closed in 2.2, and what
 stays open in 2.2: its ten bench tests run apart from the sign-off bench,
@@ -135,5 +139,5 @@ its version. Everything that names a tool or holds its commands stands there.
 | `tools/` | everything that names a tool: synthesis script, make recipes, versions |
 | `signoff/` | sign-off configuration and the locked limits |
 | `views/` | released hand-off views (abstract LEF, Liberty models at SS and FF, pin order), 1.0's at the top and each later release's in `views/<release>/` |
-| `eco/` | the patches of releases 1.1, 1.2 and 2.1 and the two of 2.2, applied by make in turn to copies of the sources |
+| `eco/` | the patches of releases 1.1, 1.2 and 2.1 and the three of 2.2, applied by make in turn to copies of the sources |
 | `runs/` | table of runs and run records |

@@ -13,8 +13,8 @@ release before.
 =======  =======  ===================================  ==========================  ===============
 Release  Commit   Change                               Layout                      Release run
 =======  =======  ===================================  ==========================  ===============
-2.2      13c7faf  the faults of 2.1 mended: lane       new layout of 2.1's design  run 25
-                  resets in the marker search,         with two patches
+2.2      d262ec5  the faults of 2.1 mended: lane       new layout of 2.1's design  run 28
+                  resets in the marker search,         with three patches
                   GAIN_0, settings in a decision,
                   stores, early captures, irq, start
                   level 2, resets asserted on a
@@ -56,8 +56,9 @@ for byte as run 13 did and then release 2.0's new layout. Release 2.1's come
 from run 17, its development build and whole sign-off, and run 18, the
 release build of commit 86c12fa, gave the same figures and the same four
 earlier layouts byte for byte. Release 2.2's come from run 24, its
-development build and whole sign-off, and run 25, the release build of
-commit 13c7faf, which built the same layout. The rows on hold cells, power, the core_clk
+development build and whole sign-off, and runs 27 and 28, the development
+sign-off and the release build of commit d262ec5 with the third patch,
+which built the same layout and gave the same figures. The rows on hold cells, power, the core_clk
 tree and routed cells are release 2.0's own targets, set against 1.2's
 figures, and 2.1's against 2.0's. The last four rows are release 2.1's own.
 The SRAM figures (timing through the macros, their power and the IR drop)
@@ -227,7 +228,7 @@ rest on the kit's typical-only abstract views and are estimates.
      - SIGNOFF PASS with ``--release``, 31 passed
      - SIGNOFF PASS with ``--release``, 31 passed
      - SIGNOFF PASS with ``--release``, 31 passed (run 18)
-     - SIGNOFF PASS with ``--release``, 31 passed (run 25)
+     - SIGNOFF PASS with ``--release``, 31 passed (run 28)
      - ``make signoff``
    * - hold cells
      - 2.0: at most 2,000
@@ -305,15 +306,16 @@ rest on the kit's typical-only abstract views and are estimates.
 Release 2.2
 -----------
 
-Release 2.2 is commit 13c7faf. It is release 2.1's design with two patches,
+Release 2.2 is commit d262ec5. It is release 2.1's design with three patches,
 laid out anew behind 2.1's outline, pins and pin order, and it mends the
 faults of 2.1 that are known: the five of 2.1's functional review (rows X1
 to X5) and the two points it noted, a core reset during a lane reset's
 marker search that could count-align on two marker sets, FIFO margins that
 a lane's drift within the stated figures could exceed, and resets whose
 assertion reached part of a function at one clock edge and the rest at the
-next. The plan of each patch was reviewed before it was laid out (rows Y1
-to Y7 and Z1 to Z4).
+next. The plans of the first two patches were reviewed before they were
+laid out (rows Y1 to Y7 and Z1 to Z4); the third, one constraint line, was
+not reviewed.
 
 Patches
   ``eco/rulings.patch`` carries the rulings of the specification's release
@@ -331,10 +333,10 @@ Patches
   and changes the reset constraints with them. ``eco/hold_uncertainty.patch``
   gives the clock pins of the lanes' FIFO storage flops the hold uncertainty
   of every clock (8 ps) beside their own setup uncertainty (100 ps). Sign-off
-  reads a pin's uncertainty in place of the clock's, so without it those 992
-  hold checks were timed with none. The router's timer already applied 8 ps
-  there, and the layout is byte for byte the same with or without the
-  patch. The first two patches add ten bench
+  reads a pin's uncertainty in place of the clock's, so this line is what
+  gives those 992 hold checks their 8 ps. The router's timer applies 8 ps
+  there either way, and the layout is byte for byte the one without the
+  line (run 27). The first two patches add ten bench
   tests, which run apart from the sign-off bench (``make
   release-tests-22``, in CI) and fail on 2.1's RTL but for two that hold
   behaviour 2.1 shares (``make -k release-tests-22-on-21``). The five review
@@ -363,19 +365,19 @@ Sign-off configuration
   name the new synchronizers' reach.
 
 Release run
-  Run 25 built 2.0, 2.1 and 2.2 from a clean clone of 13c7faf into an empty
+  Run 28 built 2.0, 2.1 and 2.2 from a clean clone of d262ec5 into an empty
   build folder beside the locked limits with ``make -j 4 signoff
-  SIGNOFF_ARGS=--release THREADS=8`` in 29.1 minutes::
+  SIGNOFF_ARGS=--release THREADS=8`` in 52.7 minutes, with CI running
+  beside it::
 
       SIGNOFF PASS tiadc_corrector_22: 31 passed; not applicable: antenna, levels, faults
 
-  and 2.2's final DEF is byte for byte run 24's (df8346c0...). Run 26 built
-  and signed off every release from 1.0 to 2.2 again with ``make
-  signoff-all`` from a clean clone of 34a6c3f in 116.0 minutes, with six
-  summary lines of SIGNOFF PASS and every final DEF the recorded one. The commits after 13c7faf change
-  documents, run records and the pointer watch of ``test=lane_reset_width``,
-  which the sign-off bench does not compile, so they leave the layout and
-  the sign-off as they were.
+  and 2.2's final DEF is byte for byte run 24's (df8346c0...). Run 25 had
+  built the same layout from commit 13c7faf, without the third patch, in
+  29.1 minutes, and run 26 built and signed off every release from 1.0 to
+  2.2 with ``make signoff-all`` from a clean clone of 34a6c3f, also without
+  it, in 116.0 minutes, with six summary lines of SIGNOFF PASS and every
+  final DEF the recorded one.
 
 Hand-off views
   ``views/2.2/``. The LEF and pin order are byte for byte 2.1's, and the

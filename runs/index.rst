@@ -59,6 +59,9 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
        storage flops' hold
        uncertainty, development
        (s)
+28     release 2.2 with its third  sign-off     +27.5     0         +5.2       0         0      8,191        51,541
+       patch, make signoff,
+       --release (t)
 =====  ==========================  ===========  ========  ========  =========  ========  =====  ===========  ======
 
 (a) Global route of run 02's placement, as a trial of routing capacity.
@@ -98,6 +101,9 @@ Run    Purpose                     Stage        WNS (ps)  TNS (ps)  Hold (ps)  O
 (s) 2.2's third patch changes only the functional SDC; the layout came out
     byte for byte run 24's and every sign-off figure equal to it, so
     ``signoff.csv`` was not written again.
+(t) Release 2.2 with its three patches built from 1.2's patched sources
+    through 2.0's layout and 2.1's ECO, and signed off alone; its final DEF
+    is run 24's.
 
 Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_placement_closure.rst``, ``04_committed_flow.rst``,
@@ -110,8 +116,9 @@ Records: ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``19_signoff_2_1.rst``, ``20_ci_lanes.rst``, ``21_signoff_all.rst``,
 ``22_release_2_2_eco.rst``, ``23_release_2_2_layout.rst``,
 ``24_release_2_2_resets.rst``, ``25_release_2_2.rst``,
-``26_signoff_all_2_2.rst``, ``27_hold_uncertainty_2_2.rst``. Runs 05
-to 13, 15, 17 to 19, 21 and 23 to 27 give
+``26_signoff_all_2_2.rst``, ``27_hold_uncertainty_2_2.rst``,
+``28_release_2_2_hold_uncertainty.rst``. Runs 05
+to 13, 15, 17 to 19, 21 and 23 to 28 give
 sign-off's figures with extracted parasitics. The DRC column of runs 05, 06 and 08 to 13
 counts judged markers (about
 24,000 more lie in rules that stock blocks break too), and that of run 07

@@ -8,16 +8,17 @@ third-order Farrow filter and its gain and offset with a trim, and sends four
 corrected 16-bit samples per core cycle to the down-converter. A background
 estimator measures the remaining mismatch from snapshots held in eight SRAMs
 and steps the corrections. An AHB-Lite slave on a 300 MHz clock holds the
-settings. The block is handed off as release 2.2 (commit 13c7faf).
+settings. The block is handed off as release 2.2 (commit d262ec5).
 
 ![Routed layout of release 2.2, drawn in run 24](runs/images/run24_layout_2_2.png)
 
 ## Targets
 
 Release 2.2's figures, each from the run named. Run 24 is 2.2's development
-build with its layout checks and whole sign-off, and run 25 built the same
-layout (the same DEF) from a clean clone and signed it off under the release
-bars. The last rows are 2.2's own targets against release 2.1. The SRAM
+build with its layout checks and whole sign-off. Run 27 signed off the same
+layout (the same DEF) with 2.2's third patch, a constraint line, and run 28
+built it from a clean clone and signed it off under the release bars, both
+with run 24's figures. The last rows are 2.2's own targets against release 2.1. The SRAM
 figures (timing through the macros, their power and the IR drop) rest on the
 kit's typical-only abstract views and are estimates. The figures of every
 release are in [doc/releases.rst](doc/releases.rst).
@@ -40,7 +41,7 @@ release are in [doc/releases.rst](doc/releases.rst).
 | coverage | 90% lines and branches | 99.2% of lines, 99.0% of branches | 24 | sign-off `coverage` |
 | mutants | 85% of all, 70% in control | 27 of 30, 18 of 20 | 24 | sign-off `mutants` |
 | bench time | 40 s for the 12 runs | 10.7 s | 24 | sign-off `bench` |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 passed | 25 | `make signoff` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 31 passed | 28 | `make signoff` |
 | placed cells | 2.2: at most 52,385 | 51,541 | 24 | sign-off `goals` |
 | power on the workload (TT) | 2.2: at most 90.54 mW | 89.5416 mW | 24 | sign-off `power`, `goals` |
 | hold cells | 2.2: at most 2,000 | 1,504 | 24 | `make hold-buffers` |
@@ -52,9 +53,9 @@ The make targets run in 2.2's build folder as `make eco-eco-new-eco-eco-<target>
 ## Sign-off status
 
 Release 2.2 is signed off: `SIGNOFF PASS tiadc_corrector_22: 31 passed; not applicable: antenna, levels, faults` under the release bars, with every
-project check of its layout, from a clean clone of commit 13c7faf in run 25,
+project check of its layout, from a clean clone of commit d262ec5 in run 28,
 and `make signoff-all` signed off every release from 1.0 to 2.2 again in run
-26, each final DEF the recorded one.
+26 (before 2.2's third patch), each final DEF the recorded one.
 It mends the known faults of release 2.1: the five of 2.1's functional
 review, a core reset during a lane reset's marker search that could align
 the lanes on two marker sets, FIFO margins that a lane's drift within the
@@ -87,7 +88,7 @@ script in `tools/`, and it runs at commit a2bea1f with
 | Command | What it does | Time |
 |---|---|---|
 | `make ci` | the test command (`.ci/run` installs what it needs and calls it): release 1.0's sign-off checks on sources with mutants and coverage, release 2.0's flow through placement with its proofs, floorplan and scan check and early sign-off, `lock`, `design` and `bench` of 2.0, 2.1 and 2.2, 2.2's reset check with its self-test on 2.1's netlist, the model, the latency and four-state runs, the failing cases of 1.1 and 1.2, and the five review cases and ten tests on 2.2's sources, in six lanes side by side | 4.5 min beside a sign-off (run 25) |
-| `make signoff` | release 2.2 from 1.2's patched sources through 2.0's layout, 2.1's ECO and 2.2's new layout, every project check of 2.2's layout, 2.2's sign-off, and its final DEF against the recorded one | 29.1 min (run 25) |
+| `make signoff` | release 2.2 from 1.2's patched sources through 2.0's layout, 2.1's ECO and 2.2's new layout, every project check of 2.2's layout, 2.2's sign-off, and its final DEF against the recorded one | 29.1 min (run 25); 52.7 min with CI beside it (run 28) |
 | `make signoff-all` | every release from 1.0 to 2.2, each with its checks and sign-off, and the final DEFs against the recorded ones | 116.0 min (run 26) |
 | `make -k review-cases` | the five failing cases of the review of 2.1 on 2.1's sources, outside CI | seconds |
 | `make review-cases-22`, `make release-tests-22` | the same five cases and 2.2's ten bench tests on 2.2's sources, in CI | a minute |

@@ -226,8 +226,8 @@ markers)                                      reaches a FIFO while any lane rese
                                               dropped
 overflow of a lane while it waits in the      no EVENTS bit; that lane drops its head entry and searches
 search that a lane reset started              on
-core_clk stop during that search              the stall flags set the overflow bits as in the table of
-                                              core clock stops, and the lanes must be reset
+core_clk stop during that search              as in the table of core clock stops, row "such a stop
+                                              during the marker search or count alignment"
 core reset during that search                 no count alignment. The lanes align on markers that reach
                                               the FIFOs after the core reset, and otherwise on the next
                                               lane reset's markers
@@ -292,7 +292,17 @@ such a stop, then a core reset                count alignment from the entry cou
                                               is needed; marker alignment otherwise
 such a stop during the marker search or       the search starts again from the write pointers, so a
 count alignment                               marker already written is lost and the lanes must be
-                                              reset
+                                              reset. Each lane watches core_clk again at most 8
+                                              forwarded-clock periods after the release of its lane
+                                              reset, and at most 6 after the release of ``core_rst_n``
+                                              (specification, "Core clock watch"). A stop that begins
+                                              while no lane watches may set no overflow bit. The search
+                                              then goes on, and the stop sets no EVENTS bit: after a
+                                              lane reset the lanes may align on markers written during
+                                              the stop, or stay unaligned until the next lane reset
+                                              where those markers were overwritten, and after a core
+                                              reset the count alignment may go on, on entries written
+                                              during the stop
 such a stop during a snapshot capture         the capture is aborted (SNAP_CTRL[2]) unless its last
                                               word was written before the error
 core reset with the lanes running             no stall flag; the write sides stop watching until the

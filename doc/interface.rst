@@ -296,13 +296,15 @@ count alignment                               marker already written is lost and
                                               forwarded-clock periods after the release of its lane
                                               reset, and at most 6 after the release of ``core_rst_n``
                                               (specification, "Core clock watch"). A stop that begins
-                                              while no lane watches may set no overflow bit. The search
-                                              then goes on, and the stop sets no EVENTS bit: after a
-                                              lane reset the lanes may align on markers written during
-                                              the stop, or stay unaligned until the next lane reset
-                                              where those markers were overwritten, and after a core
-                                              reset the count alignment may go on, on entries written
-                                              during the stop
+                                              before every lane watches again may set no overflow bit,
+                                              since a lane that does not watch raises no stall flag and
+                                              a reader counts a flag only when it rises after the reader
+                                              has taken its pointer. Where it sets none, the search goes
+                                              on and the stop sets no EVENTS bit: after a lane reset the
+                                              lanes may align on markers written during the stop, or
+                                              stay unaligned until the next lane reset where those
+                                              markers were overwritten, and after a core reset the count
+                                              alignment may go on, on entries written during the stop
 such a stop during a snapshot capture         the capture is aborted (SNAP_CTRL[2]) unless its last
                                               word was written before the error
 core reset with the lanes running             no stall flag; the write sides stop watching until the
